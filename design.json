@@ -56,6 +56,7 @@
       "tb/metadata_memory_agent.sv",
       "tb/port_rule_checker.sv",
       "tb/request_scoreboard.sv",
+      "tb/phy_refresh_agent.sv",
       "tb/kauri_sched_tb.sv",
       "model/kauri_sched_model.sv"
     ],
@@ -64,17 +65,17 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency,write_rate",
       "+test=timing_small",
       "+test=timing_large",
       "+test=write_merge",
-      "+test=set_interlock",
+      "+test=set_interlock,replay_order",
       "+test=row_hit_race",
       "+test=blocked",
       "+test=fill_order",
       "+test=resets",
-      "+test=write_rate",
-      "+test=age_limit"
+      "+test=age_limit,overdue",
+      "+test=refresh"
     ]
   },
   "spec": "doc/specification.rst",

@@ -155,6 +155,16 @@ Ports
      - 1
      - the next cycle's command slot is taken; no command of this cycle's pick
        is issued
+   * - ``phyN_refresh_request``
+     - in
+     - 1
+     - close every bank and hold commands for a refresh (see the
+       specification's refresh handshake)
+   * - ``phyN_refresh_ack``
+     - out
+     - 1
+     - every bank is closed and precharged for ``t_rp``; no command issues
+       while the request stays high
 
 .. list-table:: APB port, east edge, ``pclk``
    :header-rows: 1

@@ -91,9 +91,16 @@ request ports names two different lines.
 
 The PHY bank number is ``{A[12:11], A[14:13]}``, so consecutive 2 KB pages
 alternate bank groups. Burst ``k`` of a line (``k`` from 0) goes to column
-``{A[10:7], k[1:0]}``. ``A[33:29]`` take part in the metadata tag but are not
-sent to the device. Two lines that differ only there share a DRAM location,
-and the queue orders them as one line.
+``{A[10:7], k[1:0]}``.
+
+The L2 port carries the channel-local address. A channel holds 512 MB
+(16 banks of 16,384 rows of 2 KB), so a local address has 29 bits and ``A[33:29]`` must be zero. The
+crossbar removes the device and channel select bits of the GPU address before
+the request reaches the port, so every populated line has its own bank, row and
+column. A request with any of ``A[33:29]`` set breaks the port rules (the
+testbench checks this on every accepted request). The block does not look at
+those bits for the DRAM location, and they still take part in the metadata tag,
+so such a request would alias a line of the same channel.
 
 Metadata
 --------
@@ -472,15 +479,65 @@ request's first column command, precharge again and repeat the ACT for the
 same oldest request forever. With ``age_limit`` at least ``t_rcd`` every
 activation moves its request on by at least one burst.
 
-Note that the age limit bounds only precharges. An ACT to a closed bank is
-picked only in a cycle with no eligible column command, so a row-hit stream
-that fills every cycle on other banks holds it back for as long as the stream
-lasts. The testbench's sustained workload opens its rows before it measures
-for this reason.
+The bank rule above bounds only precharges. An ACT to a closed bank is picked
+only in a cycle with no eligible column command, and a write to an open row
+waits for the read-to-write timer, which every read reloads. A row-hit stream
+on other banks could hold either back for as long as it lasts, so the channel
+also bounds the wait of its oldest entry.
+
+Each channel keeps an 8-bit oldest-entry count, which stops at 255. At the end
+of cycle ``t`` the count becomes zero if the queue held no valid entry at the
+start of cycle ``t``, or if the entry that was oldest at the start of cycle
+``t`` issued its last column command in cycle ``t``. Otherwise it grows by one.
+The channel is overdue in cycle ``t`` when the count at the start of cycle
+``t - 1`` was at least ``age_limit``. While it is overdue, only the entry that
+was the oldest valid entry at the start of cycle ``t - 1`` may issue a command
+in cycle ``t``, and every other entry is treated as not ready. While the channel is
+overdue a starving bank does not hold back RD and WR, because the overdue
+entry can be a row hit partway through its bursts on a bank that a younger row
+miss has made starving, and neither could then issue. The PRE rule keeps the
+starving exception, so an overdue row miss behind younger row hits of its bank
+precharges once the bank has starved. Both flags come from the state one cycle back, so
+they load the registered eligibility without lengthening the loop. The cost is one empty cycle after an overdue entry
+leaves, because the flags still name it.
+
+For example, with ``age_limit`` 64 an older request to a closed bank behind a
+stream of row hits on other banks sees at most 64 cycles of the stream, then
+at most one cycle of delay, and then its ACT goes in the next cycle in which
+the activate timers allow it. Its column commands follow at ``t_rcd``.
 
 A request's bursts are issued in order, one column command each, with
 ``cmd_last`` on the last. The entry leaves the queue at the end of the cycle in
 which its last column command is issued.
+
+Refresh
+~~~~~~~
+
+The PHY owns refresh and its timing. Before it refreshes a channel, it asks the
+scheduler to close every bank with ``phyN_refresh_request`` and waits for
+``phyN_refresh_ack``. The handshake runs as follows.
+
+#. The PHY raises ``refresh_request`` and holds it high.
+#. From the second cycle after the request is first seen high, no queue entry
+   issues a command. In its place the pick issues a refresh PRE to the
+   lowest-numbered bank that is open or unknown and whose precharge timer is
+   clear, one a cycle, subject to ``blocked`` like any command. A refresh PRE
+   carries ``cmd_id`` 0 and updates the bank state like any PRE.
+#. ``refresh_ack`` is high in cycle ``t + 1`` when ``refresh_request`` is high
+   in cycle ``t``, the channel was already in refresh in cycle ``t`` (the
+   request was high in cycle ``t - 2``), and at the start of cycle ``t`` every
+   bank was closed with its activate timer at zero. The banks have then been
+   precharged for at least ``t_rp``.
+#. The PHY refreshes while ``refresh_ack`` is high and then lowers
+   ``refresh_request``. ``refresh_ack`` falls in the next cycle. Queue entries
+   may issue again from the second cycle after the request falls, starting
+   from closed banks.
+
+The PHY must keep ``refresh_request`` high until it sees ``refresh_ack``, and
+must not raise it again before ``refresh_ack`` has fallen. Requests are still
+accepted and looked up during a refresh. Their row-hit bits follow the PRE
+rules above. The oldest-entry count keeps running, so a request that waited
+through a refresh is usually overdue when the refresh ends.
 
 Why the loop is one cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -561,6 +618,17 @@ base revision prepares for it in these ways.
 - Both channels' bank state sits at the centre line of the south band.
 - Spare gates are placed near the centre line and the APB registers after
   global placement.
+
+The ECO must also account for an ACT that the other channel issues in the same
+cycle. Eligibility for cycle ``t + 1`` is computed in cycle ``t`` from the other
+channel's registered count, which does not yet include an ACT that the other
+channel issues in cycle ``t``. Each channel will therefore export a registered
+flag saying that it may issue an ACT in the current cycle, and in ECO mode the
+other channel counts that flag as one ACT already issued. Otherwise two
+channels with three ACTs in the shared window could issue a fourth and a fifth
+in consecutive cycles. The ECO's test plan holds that case: three ACTs in the
+window, channel 1 alone wanting the fourth, and channel 0 gaining a candidate
+in the cycle of its issue.
 
 Size and floorplan
 ------------------

@@ -53,6 +53,8 @@ module kauri_sched_model #(
   output logic [9:0]         phy0_cmd_id,
   output logic               phy0_cmd_last,
   input  logic               phy0_blocked,
+  input  logic               phy0_refresh_request,
+  output logic               phy0_refresh_ack,
 
   output logic               phy1_cmd_valid,
   output logic [1:0]         phy1_cmd_type,
@@ -60,7 +62,9 @@ module kauri_sched_model #(
   output logic [13:0]        phy1_cmd_addr,
   output logic [9:0]         phy1_cmd_id,
   output logic               phy1_cmd_last,
-  input  logic               phy1_blocked
+  input  logic               phy1_blocked,
+  input  logic               phy1_refresh_request,
+  output logic               phy1_refresh_ack
 );
 
   import kauri_pkg::*;
@@ -248,6 +252,11 @@ module kauri_sched_model #(
   writeback_t      writeback;
   fill_request_t   fill_out;
   logic [62:0]     cycle;
+  logic [7:0]      oldest_count    [2];
+  logic            overdue         [2];
+  int              overdue_entry   [2];
+  logic [1:0]      refresh_history [2];
+  logic            refresh_ack     [2];
 
   // Next state
 
@@ -274,6 +283,10 @@ module kauri_sched_model #(
   install_t        install_next;
   writeback_t      writeback_next;
   fill_request_t   fill_out_next;
+  logic [7:0]      oldest_count_next  [2];
+  logic            overdue_next       [2];
+  int              overdue_entry_next [2];
+  logic            refresh_ack_next   [2];
 
   // Metadata macros, written after all reads of the cycle
   logic [15:0]     tag_macro  [2][256][4];
@@ -282,6 +295,8 @@ module kauri_sched_model #(
 
   // Decisions passed between the steps of one cycle
   logic            pick_valid      [2];
+  logic            pick_refresh    [2];
+  logic [3:0]      refresh_bank    [2];
   int              pick_index      [2];
   logic [1:0]      pick_kind       [2];
   logic [15:0]     bank_waiting    [2];
@@ -292,6 +307,7 @@ module kauri_sched_model #(
   logic            request_valid [2];
   request_t        request_in    [2];
   logic            blocked       [2];
+  logic            refresh_request [2];
 
   assign request_valid[0] = l2_req0_valid;
   assign request_valid[1] = l2_req1_valid;
@@ -299,6 +315,8 @@ module kauri_sched_model #(
   assign request_in[1]    = '{write: l2_req1_write, addr: l2_req1_addr, id: l2_req1_id, bursts: l2_req1_bursts};
   assign blocked[0]       = phy0_blocked;
   assign blocked[1]       = phy1_blocked;
+  assign refresh_request[0] = phy0_refresh_request;
+  assign refresh_request[1] = phy1_refresh_request;
 
   // Helpers
 
@@ -417,6 +435,23 @@ module kauri_sched_model #(
       starving[b] = bank_waiting[channel][b] && banks[channel][b].starve >= params.age_limit;
     end
 
+    // A refresh PRE takes the place of every queue command
+    pick_refresh[channel] = 1'b0;
+    refresh_bank[channel] = 4'd0;
+    if (refresh_history[channel][1]) begin
+      pick_valid[channel] = 1'b0;
+      pick_index[channel] = 0;
+      pick_kind[channel]  = CMD_PRE;
+      for (int b = 15; b >= 0; b--) begin
+        if (banks[channel][b].state != BANK_CLOSED && banks[channel][b].precharge == 6'd0) begin
+          pick_valid[channel]   = 1'b1;
+          pick_refresh[channel] = 1'b1;
+          refresh_bank[channel] = 4'(b);
+        end
+      end
+      return;
+    end
+
     faw_free = 1'b0;
     for (int s = 0; s < 4; s++)
       if (timers[channel].faw[s] == 6'd0)
@@ -432,6 +467,8 @@ module kauri_sched_model #(
       entry = queue[channel][i];
       if (!entry.valid || entry.predecessor_valid)
         continue;
+      if (overdue[channel] && i != overdue_entry[channel])
+        continue;
       bank  = banks[channel][entry.bank];
       group = entry.bank[3:2];
 
@@ -440,7 +477,7 @@ module kauri_sched_model #(
             && timers[channel].ccd_long[group] == 6'd0
             && timers[channel].ccd_short == 6'd0
             && (entry.write ? timers[channel].read_to_write == 6'd0 : timers[channel].write_to_read == 6'd0)
-            && !starving[entry.bank]) begin
+            && (overdue[channel] || !starving[entry.bank])) begin
           if (!column_found || entry.age < queue[channel][column_index].age) begin
             column_found = 1'b1;
             column_index = i;
@@ -487,9 +524,15 @@ module kauri_sched_model #(
     logic [1:0]   group;
     logic         last;
     logic         precharged;
+    int           oldest;
+    logic         oldest_done;
 
     issue = pick_valid[channel] && !blocked[channel];
     entry = queue[channel][pick_index[channel]];
+    if (pick_refresh[channel]) begin
+      entry      = '0;
+      entry.bank = refresh_bank[channel];
+    end
     bank  = entry.bank;
     group = bank[3:2];
     last  = entry.next_burst == entry.last_burst;
@@ -566,6 +609,22 @@ module kauri_sched_model #(
                                      complete: pick_kind[channel] inside {CMD_RD, CMD_WR} && last,
                                      id: entry.id, bursts: entry.bursts};
     end
+
+    // Oldest-entry count and the overdue flags for the next cycle
+    oldest = -1;
+    for (int i = 0; i < QUEUE_DEPTH; i++)
+      if (queue[channel][i].valid && (oldest < 0 || queue[channel][i].age < queue[channel][oldest].age))
+        oldest = i;
+    oldest_done = issue && !pick_refresh[channel] && pick_index[channel] == oldest
+               && pick_kind[channel] inside {CMD_RD, CMD_WR} && last;
+    if (oldest < 0 || oldest_done)
+      oldest_count_next[channel] = 8'd0;
+    else if (oldest_count[channel] != 8'd255)
+      oldest_count_next[channel] = oldest_count[channel] + 8'd1;
+    else
+      oldest_count_next[channel] = oldest_count[channel];
+    overdue_next[channel]       = oldest_count[channel] >= params.age_limit;
+    overdue_entry_next[channel] = oldest;
 
     // Starvation counters
     for (int b = 0; b < 16; b++) begin
@@ -944,6 +1003,16 @@ module kauri_sched_model #(
     end
   endtask
 
+  // Refresh acknowledge, from the banks as the cycle began
+  task automatic acknowledge_refresh(int channel);
+    logic settled;
+    settled = 1'b1;
+    for (int b = 0; b < 16; b++)
+      if (banks[channel][b].state != BANK_CLOSED || banks[channel][b].activate != 6'd0)
+        settled = 1'b0;
+    refresh_ack_next[channel] = refresh_request[channel] && refresh_history[channel][1] && settled;
+  endtask
+
   // Reset
 
   task automatic reset_state();
@@ -962,6 +1031,11 @@ module kauri_sched_model #(
       command[c]        <= '0;
       command_id[c]     <= '0;
       completion[c]     <= '0;
+      oldest_count[c]   <= '0;
+      overdue[c]        <= 1'b0;
+      overdue_entry[c]  <= 0;
+      refresh_history[c] <= '0;
+      refresh_ack[c]    <= 1'b0;
       timers[c]         <= '{ccd_short: TIMER_MAX, rrd_short: TIMER_MAX, read_to_write: TIMER_MAX,
                              write_to_read: TIMER_MAX, ccd_long: {4{TIMER_MAX}}, rrd_long: {4{TIMER_MAX}},
                              faw: {4{TIMER_MAX}}};
@@ -1034,6 +1108,7 @@ module kauri_sched_model #(
         pick_command(c);
         issue_command(c);
         complete_requests(c);
+        acknowledge_refresh(c);
       end
 
       // Metadata pipeline, M3 first so that M1 sees the forced write slot
@@ -1087,6 +1162,12 @@ module kauri_sched_model #(
       install       <= install_next;
       writeback     <= writeback_next;
       fill_out      <= fill_out_next;
+      oldest_count  <= oldest_count_next;
+      overdue       <= overdue_next;
+      overdue_entry <= overdue_entry_next;
+      refresh_ack   <= refresh_ack_next;
+      for (int c = 0; c < 2; c++)
+        refresh_history[c] <= {refresh_history[c][0], refresh_request[c]};
       cycle         <= cycle + 63'd1;
     end
   end
@@ -1124,5 +1205,8 @@ module kauri_sched_model #(
   assign phy1_cmd_addr  = reset ? 14'd0 : command[1].addr;
   assign phy1_cmd_last  = !reset && command[1].last;
   assign phy1_cmd_id    = reset ? 10'd0 : command_id[1];
+
+  assign phy0_refresh_ack = !reset && refresh_ack[0];
+  assign phy1_refresh_ack = !reset && refresh_ack[1];
 
 endmodule

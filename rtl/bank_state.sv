@@ -25,11 +25,17 @@ module bank_state (
   input  logic [15:0]         bank_miss,
   input  logic [1:0][15:0]    bank_hit_next,
   input  logic [1:0][15:0]    bank_miss_next,
+  input  logic                overdue_next,
   output logic [1:0][15:0]    bank_read_ready,
   output logic [1:0][15:0]    bank_write_ready,
   output logic [1:0][15:0]    bank_activate_ready,
   output logic [1:0][15:0]    bank_precharge_ready,
-  output logic [2:0]          faw_count
+  output logic [2:0]          faw_count,
+
+  // refresh
+  input  logic                refresh_hold,
+  output logic [15:0]         refresh_ready,
+  output logic                all_precharged
 );
 
   localparam logic [5:0] TIMER_START = 6'd63;
@@ -153,6 +159,15 @@ module bank_state (
     end
   end
 
+  // An overdue channel has no starving bank, or an overdue row hit on a starving bank could never
+  // issue. The overdue flag and the count limit come from registers alone, so they are merged here
+  // ahead of the per-command miss term and add nothing to the pick loop.
+  logic [15:0] starve_armed;
+
+  for (genvar bank = 0; bank < 16; bank++) begin : starve_gate
+    assign starve_armed[bank] = (starve_grow[bank] ? starve_step_limit[bank] : age_limit_zero);
+  end
+
   // Open row of the insert bank before this cycle's command
   assign insert_row_open = bank_open[insert_bank] & (open_row[insert_bank] == insert_row);
 
@@ -170,6 +185,7 @@ module bank_state (
   logic [1:0][2:0]       faw_count_next;
   logic [1:0][15:0]      bank_closed_next;
   logic [1:0][15:0]      bank_open_next;
+  logic [1:0][15:0]      refresh_ready_next;
 
   for (genvar issued = 0; issued < 2; issued++) begin : next
 
@@ -200,6 +216,7 @@ module bank_state (
     logic [15:0] column_clear;
     logic [15:0] precharge_clear;
     logic [15:0] starving;
+    logic [15:0] column_starving;
 
     for (genvar bank = 0; bank < 16; bank++) begin : bank_next
       logic       precharge_reload;
@@ -222,7 +239,8 @@ module bank_state (
       assign bank_closed_next[issued][bank] = (bank_closed[bank] | precharge_bank[bank]) & ~activate_bank[bank];
       assign bank_open_next[issued][bank]   = (bank_open[bank] | activate_bank[bank]) & ~precharge_bank[bank];
 
-      assign starving[bank] = bank_miss_next[issued][bank] & (starve_grow[bank] ? starve_step_limit[bank] : age_limit_zero);
+      assign starving[bank] = bank_miss_next[issued][bank] & starve_armed[bank];
+      assign column_starving[bank] = starving[bank] & ~overdue_next;
     end
 
     // Bank-group timers
@@ -272,12 +290,13 @@ module bank_state (
     for (genvar bank = 0; bank < 16; bank++) begin : ready
       logic column_common;
 
-      assign column_common = column_clear[bank] & long_column_clear[bank / 4] & short_column_clear & ~starving[bank];
+      assign column_common = column_clear[bank] & long_column_clear[bank / 4] & short_column_clear & ~column_starving[bank];
 
       assign bank_read_ready[issued][bank]      = column_common & write_read_clear;
       assign bank_write_ready[issued][bank]     = column_common & read_write_clear;
       assign bank_activate_ready[issued][bank]  = bank_closed_next[issued][bank] & activate_clear[bank] & long_activate_clear[bank / 4] & short_activate_clear & window_open;
       assign bank_precharge_ready[issued][bank] = ~bank_closed_next[issued][bank] & precharge_clear[bank] & (~bank_hit_next[issued][bank] | starving[bank]);
+      assign refresh_ready_next[issued][bank]   = refresh_hold & ~bank_closed_next[issued][bank] & precharge_clear[bank];
     end
 
   end
@@ -298,6 +317,7 @@ module bank_state (
       faw_count            <= 3'd4;
       bank_closed          <= 16'd0;
       bank_open            <= 16'd0;
+      refresh_ready        <= 16'd0;
     end else begin
       activate_timer       <= activate_timer_next[issue];
       column_timer         <= column_timer_next[issue];
@@ -312,8 +332,18 @@ module bank_state (
       faw_count            <= faw_count_next[issue];
       bank_closed          <= bank_closed_next[issue];
       bank_open            <= bank_open_next[issue];
+      refresh_ready        <= refresh_ready_next[issue];
     end
   end
+
+  // Every bank closed and past t_rp, for the refresh acknowledge
+  logic [15:0] activate_done;
+
+  for (genvar bank = 0; bank < 16; bank++) begin : precharged
+    assign activate_done[bank] = (activate_timer[bank] == 6'd0);
+  end
+
+  assign all_precharged = &bank_closed & &activate_done;
 
   // Open rows. An activate is only picked for a closed bank, whose row is unused, so the row loads
   // on the pick and leaves the issue out of this wide enable.

@@ -11,6 +11,7 @@ module request_queue #(
   input  logic                                    clk,
   input  logic                                    reset,
   input  logic                                    test_enable,
+  input  logic [7:0]                              age_limit,
 
   // insert at M3
   input  logic                                    insert_valid,
@@ -39,6 +40,10 @@ module request_queue #(
   output logic [5:0]                              grant_column,
   output logic                                    grant_last,
 
+  // refresh
+  input  logic                                    refresh_hold,
+  input  logic [15:0]                             refresh_select,
+
   // bank state
   output logic [15:0]                             access_bank_select,
   output logic                                    access_write,
@@ -52,6 +57,7 @@ module request_queue #(
   output logic [15:0]                             bank_miss,
   output logic [1:0][15:0]                        bank_hit_next,
   output logic [1:0][15:0]                        bank_miss_next,
+  output logic                                    overdue_next,
 
   // payload read, two cycles after the issue
   output logic                                    payload_valid,
@@ -131,10 +137,12 @@ module request_queue #(
   assign leaving     = access_grant & entry_at_last;
   assign column_done = |leaving;
 
+  // A refresh precharge never meets a queue grant, because the queue's flags are held low during a
+  // refresh, so it simply joins the precharge vector.
   always_comb begin
     access_bank_select    = 16'd0;
     activate_bank_select  = 16'd0;
-    precharge_bank_select = 16'd0;
+    precharge_bank_select = refresh_select;
     access_write          = 1'b0;
     access_index          = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -183,7 +191,7 @@ module request_queue #(
 
   assign activate_insert_bank  = ~grant_access & |(other_grant & entry_activate_ready & entry_insert_bank);
   assign activate_insert_row   = |(other_grant & entry_insert_row);
-  assign precharge_insert_bank = ~grant_access & |(other_grant & ~entry_activate_ready & entry_insert_bank);
+  assign precharge_insert_bank = (~grant_access & |(other_grant & ~entry_activate_ready & entry_insert_bank)) | |(refresh_select & insert_select);
 
   assign insert_row_hit[0] = insert_row_open;
   assign insert_row_hit[1] = activate_insert_bank ? activate_insert_row : insert_row_open & ~precharge_insert_bank;
@@ -199,6 +207,39 @@ module request_queue #(
       bank_miss = bank_miss | ((entry_valid[entry] & ~entry_row_hit[entry]) ? entry_bank_select[entry] : 16'd0);
     end
   end
+
+  // Oldest-entry count
+  logic [ENTRIES-1:0] oldest_entry;
+  logic               oldest_leaving;
+  logic [7:0]         oldest_count;
+  logic [7:0]         oldest_step;
+  logic [1:0][7:0]    oldest_count_next;
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : oldest
+    assign oldest_entry[entry] = entry_valid[entry] & ~|(entry_valid & entry_older[entry]);
+  end
+
+  assign oldest_leaving       = |(leaving & oldest_entry);
+  assign oldest_step          = (oldest_count == 8'd255) ? 8'd255 : oldest_count + 8'd1;
+  assign oldest_count_next[0] = queue_empty ? 8'd0 : oldest_step;
+  assign oldest_count_next[1] = (queue_empty | oldest_leaving) ? 8'd0 : oldest_step;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      oldest_count <= 8'd0;
+    end else begin
+      oldest_count <= oldest_count_next[issue];
+    end
+  end
+
+  // Issue mask for the next cycle. An overdue channel lets only this cycle's oldest entry issue, and
+  // a refresh lets no entry issue. We take the mask from this cycle's registers alone and apply it
+  // at the flop beside the reset, after the issue select, to keep it out of the pick loop and off
+  // the blocked path.
+  logic [ENTRIES-1:0] entry_allowed;
+
+  assign overdue_next  = (oldest_count >= age_limit);
+  assign entry_allowed = refresh_hold ? '0 : overdue_next ? oldest_entry : '1;
 
   // Next state, without a command (index 0) and with the picked command (index 1)
   logic [1:0][ENTRIES-1:0]     entry_valid_next;
@@ -302,9 +343,9 @@ module request_queue #(
       entry_valid          <= entry_valid_next[issue];
       entry_row_hit        <= entry_row_hit_next[issue];
       entry_waiting        <= entry_waiting_next[issue];
-      entry_access_ready   <= entry_access_next[issue];
-      entry_other_ready    <= entry_other_next[issue];
-      entry_activate_ready <= entry_activate_next[issue];
+      entry_access_ready   <= entry_access_next[issue] & entry_allowed;
+      entry_other_ready    <= entry_other_next[issue] & entry_allowed;
+      entry_activate_ready <= entry_activate_next[issue] & entry_allowed;
       entry_count          <= entry_count_next[issue];
       queue_empty          <= queue_empty_next[issue];
       act_candidate        <= act_candidate_next[issue];
@@ -346,6 +387,9 @@ module request_queue #(
   end
 
   // Fields written once per insert
+  // The first free slot loads the insert fields in every cycle, whether or not
+  // a request is inserted, because the insert decision comes too late for a
+  // clock gate's enable. The fields of a free slot are never read.
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : fields
     logic                   field_clk;
     logic                   write;
@@ -357,7 +401,7 @@ module request_queue #(
 
     clock_gate field_gate (
       .clk         (clk),
-      .enable      (insert_here[entry] | reset),
+      .enable      (slot_first[entry] | reset),
       .test_enable (test_enable),
       .gated_clk   (field_clk)
     );
@@ -442,7 +486,8 @@ module request_queue #(
     end
   end
 
-  // Payload read with the slot granted in the last cycle
+  // Payload read with the slot granted in the last cycle. A refresh precharge reads nothing, so its
+  // cmd_id is zero.
   logic                   read_enable;
   logic [INDEX_WIDTH-1:0] read_index;
   logic                   read_last;
@@ -455,7 +500,7 @@ module request_queue #(
       payload_valid <= 1'b0;
       payload_last  <= 1'b0;
     end else begin
-      read_enable   <= issue;
+      read_enable   <= issue & ~|refresh_select;
       read_index    <= grant_index;
       read_last     <= issue & column_done;
       payload_valid <= read_enable;

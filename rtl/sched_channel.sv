@@ -32,6 +32,8 @@ module sched_channel #(
   output logic               cmd_last,
   output logic [9:0]         cmd_id,
   input  logic               blocked,
+  input  logic               refresh_request,
+  output logic               refresh_ack,
 
   // miss buffer credit
   output logic [1:0]         new_in_flight,
@@ -198,11 +200,16 @@ module sched_channel #(
   logic [15:0]                             bank_miss;
   logic [1:0][15:0]                        bank_hit_next;
   logic [1:0][15:0]                        bank_miss_next;
+  logic                                    overdue_next;
   logic                                    payload_valid;
   logic                                    payload_last;
   logic [9:0]                              payload_id;
   logic [2:0]                              payload_bursts;
   logic                                    queue_empty;
+  logic                                    refresh_hold;
+  logic [15:0]                             refresh_ready;
+  logic [15:0]                             refresh_select;
+  logic                                    all_precharged;
 
   request_queue #(
     .QUEUE_DEPTH (QUEUE_DEPTH)
@@ -210,6 +217,7 @@ module sched_channel #(
     .clk                   (clk),
     .reset                 (reset),
     .test_enable           (test_enable),
+    .age_limit             (params.age_limit),
     .insert_valid          (insert_valid),
     .insert_write          (insert_write),
     .insert_bank           (insert_bank),
@@ -233,6 +241,8 @@ module sched_channel #(
     .grant_row             (grant_row),
     .grant_column          (grant_column),
     .grant_last            (grant_last),
+    .refresh_hold          (refresh_hold),
+    .refresh_select        (refresh_select),
     .access_bank_select    (access_bank_select),
     .access_write          (access_write),
     .activate_bank_select  (activate_bank_select),
@@ -245,6 +255,7 @@ module sched_channel #(
     .bank_miss             (bank_miss),
     .bank_hit_next         (bank_hit_next),
     .bank_miss_next        (bank_miss_next),
+    .overdue_next          (overdue_next),
     .payload_valid         (payload_valid),
     .payload_last          (payload_last),
     .payload_id            (payload_id),
@@ -277,7 +288,13 @@ module sched_channel #(
     .cmd_bank             (cmd_bank),
     .cmd_addr             (cmd_addr),
     .cmd_id               (cmd_id),
-    .cmd_last             (cmd_last)
+    .cmd_last             (cmd_last),
+    .refresh_request      (refresh_request),
+    .refresh_ack          (refresh_ack),
+    .refresh_hold         (refresh_hold),
+    .refresh_ready        (refresh_ready),
+    .all_precharged       (all_precharged),
+    .refresh_select       (refresh_select)
   );
 
   bank_state banks (
@@ -296,11 +313,15 @@ module sched_channel #(
     .bank_miss             (bank_miss),
     .bank_hit_next         (bank_hit_next),
     .bank_miss_next        (bank_miss_next),
+    .overdue_next          (overdue_next),
     .bank_read_ready       (bank_read_ready),
     .bank_write_ready      (bank_write_ready),
     .bank_activate_ready   (bank_activate_ready),
     .bank_precharge_ready  (bank_precharge_ready),
-    .faw_count             (faw_count)
+    .faw_count             (faw_count),
+    .refresh_hold          (refresh_hold),
+    .refresh_ready         (refresh_ready),
+    .all_precharged        (all_precharged)
   );
 
   completion_merge completions (

@@ -10,7 +10,10 @@ module dram_timing_monitor
   input  params_t     params,
   input  logic        cmd_valid,
   input  logic [1:0]  cmd_type,
-  input  logic [3:0]  cmd_bank
+  input  logic [3:0]  cmd_bank,
+  input  logic        blocked,
+  input  logic        refresh_request,
+  input  logic        refresh_ack
 );
 
   typedef enum int {
@@ -49,6 +52,14 @@ module dram_timing_monitor
   // Commands issued exactly at a rule's bound, to show the rule was reached
   int unsigned at_bound [RULE_COUNT];
   int unsigned commands [4];
+
+  // Refresh: the request in the last three cycles, newest in bit 0, and the
+  // banks whose first command after a refresh is still to come
+  logic [2:0]  request_history = 3'b000;
+  logic        blocked_before = 1'b0;
+  logic        expected_ack = 1'b0;
+  logic [15:0] refreshed = '0;
+  int unsigned refresh_precharges = 0;
 
   task automatic fail(string message);
     $display("BENCH FAIL timing monitor, channel %0d, cycle %0d: %s", CHANNEL, cycle, message);
@@ -98,6 +109,82 @@ module dram_timing_monitor
     write_to_read  = held;
   endfunction
 
+  // Earliest cycle at which a PRE to the bank may be on the port
+  function automatic longint precharge_allowed(int bank);
+    longint earliest;
+    earliest = precharge_ras[bank].earliest;
+    if (precharge_rtp[bank].earliest > earliest) earliest = precharge_rtp[bank].earliest;
+    if (precharge_wr[bank].earliest > earliest) earliest = precharge_wr[bank].earliest;
+    return earliest;
+  endfunction
+
+  // Every bank closed, with t_rp over by the next cycle
+  function automatic logic banks_settled_next();
+    for (int bank = 0; bank < 16; bank++) begin
+      if (bank_state[bank] != BANK_CLOSED || cycle + 1 < activate[bank].earliest) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // A command on the port in this cycle was picked in the cycle before. The
+  // channel was in refresh then when the request was high two cycles earlier.
+  task automatic check_refresh();
+    logic  in_refresh;
+    string name;
+    in_refresh = request_history[2];
+    if (refresh_ack !== expected_ack) begin
+      fail($sformatf("refresh_ack is %b, the refresh handshake gives %b", refresh_ack, expected_ack));
+    end
+    if (refresh_ack && cmd_valid) begin
+      fail($sformatf("%s to bank %0d while refresh_ack is high", cmd_type == CMD_ACT ? "ACT" :
+                     cmd_type == CMD_PRE ? "PRE" : cmd_type == CMD_RD ? "RD" : "WR", cmd_bank));
+    end
+    if (in_refresh && cmd_valid && cmd_type != CMD_PRE) begin
+      fail($sformatf("command type %0d to bank %0d picked while the channel was in refresh", cmd_type, cmd_bank));
+    end
+
+    // Refresh PREs go to the lowest bank that may take one, one a cycle
+    if (in_refresh && cmd_valid && cmd_type == CMD_PRE) begin
+      refresh_precharges++;
+      for (int bank = 0; bank < int'(cmd_bank); bank++) begin
+        if (bank_state[bank] != BANK_CLOSED && cycle >= precharge_allowed(bank)) begin
+          fail($sformatf("refresh PRE to bank %0d while bank %0d could also be precharged", cmd_bank, bank));
+        end
+      end
+    end
+
+    // Banks left unknown by a reset are skipped here, because their timers
+    // start with the reset synchronizer a few cycles after this monitor's
+    if (in_refresh && !cmd_valid && !blocked_before) begin
+      for (int bank = 0; bank < 16; bank++) begin
+        if ((bank_state[bank] == BANK_OPEN && cycle >= precharge_allowed(bank))
+            || (bank_state[bank] == BANK_UNKNOWN && cycle >= precharge_allowed(bank) + 4)) begin
+          fail($sformatf("no refresh PRE although bank %0d is %s and its precharge timer is clear", bank,
+                         bank_state[bank] == BANK_OPEN ? "open" : "unknown"));
+        end
+      end
+    end
+
+    // After a refresh every bank starts closed
+    if (cmd_valid && refreshed[cmd_bank] && cmd_type != CMD_ACT) begin
+      fail($sformatf("command type %0d to bank %0d as its first command after a refresh", cmd_type, cmd_bank));
+    end
+    if (refresh_ack) begin
+      for (int bank = 0; bank < 16; bank++) begin
+        if (bank_state[bank] != BANK_CLOSED || cycle < activate[bank].earliest) begin
+          fail($sformatf("refresh_ack while bank %0d is %s", bank, bank_state[bank] != BANK_CLOSED ? "not closed"
+                         : $sformatf("precharged only %0d cycles ago", cycle - activate[bank].source)));
+        end
+      end
+      refreshed = '1;
+    end
+    if (cmd_valid && cmd_type == CMD_ACT) begin
+      refreshed[cmd_bank] = 1'b0;
+    end
+  endtask
+
   function automatic void report();
     string line;
     line = $sformatf("channel %0d commands ACT %0d PRE %0d RD %0d WR %0d, at bound:",
@@ -127,7 +214,14 @@ module dram_timing_monitor
     group = int'(cmd_bank[3:2]);
     if (!rst_n) begin
       restart();
-    end else if (cmd_valid) begin
+      request_history = 3'b000;
+      blocked_before = 1'b0;
+      expected_ack = 1'b0;
+      refreshed = '0;
+    end else begin
+      check_refresh();
+    end
+    if (rst_n && cmd_valid) begin
       commands[cmd_type]++;
       case (cmd_type)
 
@@ -191,6 +285,14 @@ module dram_timing_monitor
           column_short = raised(column_short, params.t_ccd_s);
         end
       endcase
+    end
+
+    // The ack of the next cycle, from the request and the banks as this
+    // cycle's command leaves them
+    if (rst_n) begin
+      expected_ack = refresh_request && request_history[1] && banks_settled_next();
+      request_history = {request_history[1:0], refresh_request};
+      blocked_before = blocked;
     end
   end
 

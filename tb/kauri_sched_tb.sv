@@ -46,6 +46,8 @@ module kauri_sched_tb;
   logic [1:0]  cmd_last;
   logic [9:0]  cmd_id [2];
   logic [1:0]  phy_blocked = 2'b00;
+  logic [1:0]  refresh_request;
+  logic [1:0]  refresh_ack;
 
   // APB and test
   logic        apb_psel;
@@ -77,6 +79,7 @@ module kauri_sched_tb;
   logic [13:0] model_cmd_addr [2];
   logic [1:0]  model_cmd_last;
   logic [9:0]  model_cmd_id [2];
+  logic [1:0]  model_refresh_ack;
 
   // Bench state
   string       test_name = "workload";
@@ -141,6 +144,8 @@ module kauri_sched_tb;
     .phy0_cmd_last    (cmd_last[0]),
     .phy0_cmd_id      (cmd_id[0]),
     .phy0_blocked     (phy_blocked[0]),
+    .phy0_refresh_request (refresh_request[0]),
+    .phy0_refresh_ack (refresh_ack[0]),
     .phy1_cmd_valid   (cmd_valid[1]),
     .phy1_cmd_type    (cmd_type[1]),
     .phy1_cmd_bank    (cmd_bank[1]),
@@ -148,6 +153,8 @@ module kauri_sched_tb;
     .phy1_cmd_last    (cmd_last[1]),
     .phy1_cmd_id      (cmd_id[1]),
     .phy1_blocked     (phy_blocked[1]),
+    .phy1_refresh_request (refresh_request[1]),
+    .phy1_refresh_ack (refresh_ack[1]),
     .apb_psel         (apb_psel),
     .apb_penable      (apb_penable),
     .apb_pwrite       (apb_pwrite),
@@ -203,13 +210,17 @@ module kauri_sched_tb;
     .phy0_cmd_last    (model_cmd_last[0]),
     .phy0_cmd_id      (model_cmd_id[0]),
     .phy0_blocked     (phy_blocked[0]),
+    .phy0_refresh_request (refresh_request[0]),
+    .phy0_refresh_ack (model_refresh_ack[0]),
     .phy1_cmd_valid   (model_cmd_valid[1]),
     .phy1_cmd_type    (model_cmd_type[1]),
     .phy1_cmd_bank    (model_cmd_bank[1]),
     .phy1_cmd_addr    (model_cmd_addr[1]),
     .phy1_cmd_last    (model_cmd_last[1]),
     .phy1_cmd_id      (model_cmd_id[1]),
-    .phy1_blocked     (phy_blocked[1])
+    .phy1_blocked     (phy_blocked[1]),
+    .phy1_refresh_request (refresh_request[1]),
+    .phy1_refresh_ack (model_refresh_ack[1])
   );
 
   // Agents and checkers
@@ -244,6 +255,7 @@ module kauri_sched_tb;
       .cmd_addr         (cmd_addr[channel]),
       .cmd_last         (cmd_last[channel]),
       .cmd_id           (cmd_id[channel]),
+      .refresh_request  (refresh_request[channel]),
       .fill_req_valid   (fill_req_valid),
       .fill_req_ready   (fill_req_ready),
       .fill_req_write   (fill_req_write),
@@ -258,7 +270,17 @@ module kauri_sched_tb;
       .params    (params),
       .cmd_valid (cmd_valid[channel]),
       .cmd_type  (cmd_type[channel]),
-      .cmd_bank  (cmd_bank[channel])
+      .cmd_bank  (cmd_bank[channel]),
+      .blocked   (phy_blocked[channel]),
+      .refresh_request (refresh_request[channel]),
+      .refresh_ack (refresh_ack[channel])
+    );
+
+    phy_refresh_agent #(.CHANNEL(channel)) refresher (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .ack     (refresh_ack[channel]),
+      .request (refresh_request[channel])
     );
   end
 
@@ -298,7 +320,9 @@ module kauri_sched_tb;
     .presetn          (presetn),
     .params           (params),
     .enable_settling  (enable_settling),
+    .req_valid        (req_valid),
     .req_ready        (req_ready),
+    .req_addr         (req_addr),
     .cpl_valid        (cpl_valid),
     .cpl_id           (cpl_id),
     .cpl_bursts       (cpl_bursts),
@@ -316,6 +340,7 @@ module kauri_sched_tb;
     .cmd_last         (cmd_last),
     .cmd_id           (cmd_id),
     .blocked          (phy_blocked),
+    .refresh_ack      (refresh_ack),
     .psel             (apb_psel),
     .penable          (apb_penable),
     .pwrite           (apb_pwrite),
@@ -399,6 +424,7 @@ module kauri_sched_tb;
             || cpl_valid !== model_cpl_valid
             || cmd_valid !== model_cmd_valid
             || cmd_last !== model_cmd_last
+            || refresh_ack !== model_refresh_ack
             || fill_req_valid !== model_fill_req_valid
             || fill_rsp_ready !== model_fill_rsp_ready
             || {fill_req_write, fill_req_channel, fill_req_addr, fill_req_tag, fill_req_data}
@@ -426,7 +452,9 @@ module kauri_sched_tb;
           mismatch($sformatf("phy%0d_cmd_bank", channel), 64'(cmd_bank[channel]), 64'(model_cmd_bank[channel])),
           mismatch($sformatf("phy%0d_cmd_addr", channel), 64'(cmd_addr[channel]), 64'(model_cmd_addr[channel])),
           mismatch($sformatf("phy%0d_cmd_last", channel), 64'(cmd_last[channel]), 64'(model_cmd_last[channel])),
-          mismatch($sformatf("phy%0d_cmd_id", channel), 64'(cmd_id[channel]), 64'(model_cmd_id[channel]))};
+          mismatch($sformatf("phy%0d_cmd_id", channel), 64'(cmd_id[channel]), 64'(model_cmd_id[channel])),
+          mismatch($sformatf("phy%0d_refresh_ack", channel), 64'(refresh_ack[channel]),
+                   64'(model_refresh_ack[channel]))};
       end
       report = {report,
         mismatch("fill_req_valid", 64'(fill_req_valid), 64'(model_fill_req_valid)),
@@ -486,6 +514,10 @@ module kauri_sched_tb;
           $display("%0d ch%0d completion design %b id %0d bursts %0d | model %b id %0d bursts %0d", cycle, channel,
                    cpl_valid[channel], cpl_id[channel], cpl_bursts[channel], model_cpl_valid[channel],
                    model_cpl_id[channel], model_cpl_bursts[channel]);
+        end
+        if (refresh_request[channel] || refresh_ack[channel] || model_refresh_ack[channel]) begin
+          $display("%0d ch%0d refresh request %b ack design %b model %b", cycle, channel, refresh_request[channel],
+                   refresh_ack[channel], model_refresh_ack[channel]);
         end
         if (req_ready[channel] != model_req_ready[channel]) begin
           $display("%0d ch%0d ready design %b model %b", cycle, channel, req_ready[channel], model_req_ready[channel]);
@@ -690,9 +722,15 @@ module kauri_sched_tb;
   endfunction
 
   task automatic random_traffic(int channel, int count);
+    int waited;
     for (int index = 0; index < count && !traffic_stop; index++) begin
+      waited = 0;
       while (queued(channel) >= 2 && !traffic_stop) begin
         @(posedge clk);
+        if (++waited > 20000) begin
+          if (channel == 0) lane[0].scoreboard.dump(); else lane[1].scoreboard.dump();
+          fail($sformatf("channel %0d took no request in %0d cycles", channel, waited - 1));
+        end
       end
       if (!traffic_stop) begin
         send(channel, random_request(channel));
@@ -985,6 +1023,18 @@ module kauri_sched_tb;
   end
 
   // Tests
+  // A run may name several tests, separated by commas, which run in turn
+  function automatic void split_tests(string names, ref string tests [$]);
+    int start;
+    start = 0;
+    for (int index = 0; index <= names.len(); index++) begin
+      if (index == names.len() || names[index] == ",") begin
+        tests.push_back(names.substr(start, index - 1));
+        start = index + 1;
+      end
+    end
+  endfunction
+
   // Run length and the watchdog
   function automatic int unsigned watchdog_limit(string name);
     case (name)
@@ -1282,13 +1332,13 @@ module kauri_sched_tb;
   task automatic merge_sequence(int channel);
     logic [22:0] page_x;
     logic [22:0] page_y;
-    logic [22:0] page_alias;
+    logic [22:0] page_conflict;
     logic [22:0] page_fresh;
     logic [3:0]  column;
     logic [33:0] line;
     page_x     = make_page(5'd0, 14'h020 + 14'(channel), 2'd1, 2'd0);
     page_y     = make_page(5'd0, 14'h030 + 14'(channel), 2'd1, 2'd0);
-    page_alias = make_page(5'd1, 14'h020 + 14'(channel), 2'd1, 2'd0);
+    page_conflict = make_page(5'd0, 14'h220 + 14'(channel), 2'd1, 2'd0);
     page_fresh = make_page(5'd0, 14'h123, 2'd2, 2'd3);
     warm(channel, page_x);
     warm(channel, page_y);
@@ -1335,9 +1385,9 @@ module kauri_sched_tb;
       settle(channel);
     end
 
-    // Two tags on one DRAM location
+    // Two rows of one bank in one set
     for (int index = 0; index < 24; index++) begin
-      line = line_address(index % 2 ? page_alias : page_x, 4'(traffic_draw(channel) % 3));
+      line = line_address(index % 2 ? page_conflict : page_x, 4'(traffic_draw(channel) % 3));
       if (traffic_draw(channel) % 2 == 0) begin
         send(channel, write_of(line, 3'(traffic_draw(channel) % 5)));
       end else begin
@@ -1363,7 +1413,7 @@ module kauri_sched_tb;
       for (int tag = 0; tag < 6; tag++) begin
         pool[channel].push_back(make_page(5'd0, 14'h020 + 14'(16 * tag + channel), 2'd1, 2'd0));
       end
-      pool[channel].push_back(make_page(5'd1, 14'h020 + 14'(channel), 2'd1, 2'd0));
+      pool[channel].push_back(make_page(5'd0, 14'h320 + 14'(channel), 2'd1, 2'd0));
       for (int bank_index = 0; bank_index < 10; bank_index++) begin
         pool[channel].push_back(bank_page(bank_index, 400 + 3 * bank_index));
       end
@@ -1661,7 +1711,7 @@ module kauri_sched_tb;
     int          swap;
     foreach (tags[number, index]) begin
       do begin
-        tag = 15'(traffic_draw(channel));
+        tag = {5'd0, 10'(traffic_draw(channel))};
         fresh = 1'b1;
         for (int other = 0; other < index; other++) begin
           fresh &= tags[number][other] != tag;
@@ -1994,6 +2044,360 @@ module kauri_sched_tb;
     end
   endtask
 
+  // Command cycles on the port by request ID, for the directed runs. A
+  // command's ID is on cmd_id two cycles after the command.
+  typedef struct {
+    logic       valid;
+    logic [1:0] kind;
+    longint     at;
+  } port_command_t;
+
+  logic          recording = 1'b0;
+  port_command_t recent_commands [2][$];
+  logic [9:0]    accepted_ids [2][$];
+  longint        accepted_at [2][logic [9:0]];
+  longint        first_command_at [2][logic [9:0]];
+  longint        first_column_at [2][logic [9:0]];
+  longint        last_column_at [2][logic [9:0]];
+  logic [2:0]    completed_bursts [2][logic [9:0]];
+
+  function automatic void clear_records();
+    for (int channel = 0; channel < 2; channel++) begin
+      accepted_ids[channel].delete();
+      accepted_at[channel].delete();
+      first_command_at[channel].delete();
+      first_column_at[channel].delete();
+      last_column_at[channel].delete();
+      completed_bursts[channel].delete();
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    port_command_t current;
+    port_command_t older;
+    logic [9:0]    id;
+    for (int channel = 0; channel < 2; channel++) begin
+      if (!rst_n) begin
+        recent_commands[channel].delete();
+      end else begin
+        current.valid = cmd_valid[channel];
+        current.kind  = cmd_type[channel];
+        current.at    = cycle;
+        recent_commands[channel].push_back(current);
+        if (recent_commands[channel].size() > 2) begin
+          older = recent_commands[channel].pop_front();
+          id = cmd_id[channel];
+          if (recording && older.valid) begin
+            if (!first_command_at[channel].exists(id)) begin
+              first_command_at[channel][id] = older.at;
+            end
+            if (older.kind[1]) begin
+              if (!first_column_at[channel].exists(id)) begin
+                first_column_at[channel][id] = older.at;
+              end
+              last_column_at[channel][id] = older.at;
+            end
+          end
+        end
+        if (recording && req_valid[channel] && req_ready[channel]) begin
+          accepted_ids[channel].push_back(req_id[channel]);
+          accepted_at[channel][req_id[channel]] = cycle;
+        end
+        if (recording && cpl_valid[channel]) begin
+          completed_bursts[channel][cpl_id[channel]] = cpl_bursts[channel];
+        end
+      end
+    end
+  end
+
+  // A1 and B1 miss on pages P and Q, A2 writes line 5 of P and joins P's
+  // fill, and A3 reads line 5 of P at a swept distance after P's fill is
+  // answered. A3 must see A2's write. In the first variant Q's fill is held
+  // back by the memory. In the second, three more reads of P join its fill
+  // between B1 and A2, so that Q is installed while P's replays are still
+  // going, and C1 misses on page R of Q's set, whose fill follows Q's at
+  // once. The set interlock then holds B1's replay, replays go oldest first,
+  // so A2 waits behind B1 while A3 may enter from the intake.
+  task automatic test_replay_order();
+    logic [22:0] page_p;
+    logic [22:0] page_q;
+    logic [22:0] page_r;
+    logic [33:0] line_a1;
+    logic [33:0] line_b1;
+    logic [33:0] line_five;
+    logic [2:0]  written;
+    logic [9:0]  id_a2;
+    logic [9:0]  id_a3;
+    int          count;
+    int unsigned answered;
+    longint      p_answered;
+    int          waited;
+    memory.latency = 8;
+    memory.latency_spread = 0;
+    memory.ready_permille = 1000;
+    memory.ready_low = 1'b0;
+    set_gap(0);
+    set_blocked(BLOCKED_LOW);
+    for (int variant = 0; variant < 2; variant++) begin
+      begin_phase(variant == 0 ? "replay order, Q's fill held back, channel 0"
+                               : "replay order, B1's replay held by the set interlock, channel 0");
+      for (int distance = 0; distance < 12; distance++) begin
+        page_p = make_page(5'd0, 14'h1a2 + 14'(16 * distance + 256 * variant), 2'd1, 2'd2);
+        page_q = make_page(5'd0, 14'h2b7 + 14'(16 * distance + 256 * variant), 2'd3, 2'd0);
+        page_r = make_page(5'd0, 14'h8b7 + 14'(16 * distance + 256 * variant), 2'd3, 2'd0);
+        line_five = line_address(page_p, 4'd5);
+        do begin
+          line_a1 = line_address(page_p, column_with(0, page_p, 1, 4));
+        end while (line_a1 == line_five);
+        line_b1 = line_address(page_q, column_with(0, page_q, 1, 4));
+        written = 3'(1 + (known_bursts(0, line_five) + draw() % 3) % 4);
+
+        clear_records();
+        recording = 1'b1;
+        memory.hold_line = {1'b0, page_q};
+        memory.hold_valid = variant == 0;
+        answered = memory.answered;
+        send(0, read_of(line_a1));
+        send(0, read_of(line_b1));
+        for (int extra = 0; extra < 3 * variant; extra++) begin
+          send(0, read_of(line_address(page_p, 4'(7 + extra))));
+        end
+        send(0, write_of(line_five, written));
+        if (variant == 1) begin
+          send(0, read_of(line_address(page_r, 4'(draw()))));
+        end
+        waited = 0;
+        while (memory.answered == answered) begin
+          @(posedge clk);
+          if (++waited > 500) begin
+            fail("the fill of page P was never answered");
+          end
+        end
+        p_answered = cycle;
+        repeat (distance) @(posedge clk);
+        send(0, read_of(line_five));
+        repeat (60) @(posedge clk);
+        memory.hold_valid = 1'b0;
+        settle(0);
+        recording = 1'b0;
+
+        count = accepted_ids[0].size();
+        if (count != 4 + 4 * variant) begin
+          fail($sformatf("%0d requests taken on channel 0, %0d expected", count, 4 + 4 * variant));
+        end
+        id_a2 = accepted_ids[0][2 + 3 * variant];
+        id_a3 = accepted_ids[0][count - 1];
+        if (!last_column_at[0].exists(id_a2) || !first_column_at[0].exists(id_a3)) begin
+          fail($sformatf("A2 (id %0d) or A3 (id %0d) issued no column command", id_a2, id_a3));
+        end
+        $display("A3 %0d cycles after P's fill: A2 WR %0d, A3 RD %0d, B1 RD %0d, A3 returned %0d bursts",
+                 distance, last_column_at[0][id_a2] - p_answered, first_column_at[0][id_a3] - p_answered,
+                 first_column_at[0].exists(accepted_ids[0][1]) ? first_column_at[0][accepted_ids[0][1]] - p_answered
+                                                               : -1,
+                 completed_bursts[0][id_a3]);
+        if (first_column_at[0][id_a3] <= last_column_at[0][id_a2]) begin
+          fail($sformatf("A3's RD in cycle %0d is not after A2's WR in cycle %0d", first_column_at[0][id_a3],
+                         last_column_at[0][id_a2]));
+        end
+        if (completed_bursts[0][id_a3] != written) begin
+          fail($sformatf("A3 returned %0d bursts, A2 wrote %0d", completed_bursts[0][id_a3], written));
+        end
+      end
+    end
+  endtask
+
+  // Single-burst row-hit reads on four bank groups, one a cycle, from a
+  // backlog that a short blocked window builds up. One request to a fifth
+  // bank is sent as the window opens, so it becomes the oldest entry with
+  // younger row hits eligible in every cycle behind it.
+  task automatic overdue_case(string name, request_t older, int limit, int allowance);
+    logic [22:0] stream_pages [4];
+    logic [9:0]  older_id;
+    longint      became_oldest;
+    longint      first;
+    longint      beyond;
+    int          position;
+    foreach (stream_pages[group]) begin
+      stream_pages[group] = bank_page(group, 40 + group);
+    end
+    begin_phase($sformatf("%s behind a row-hit stream, age limit %0d", name, limit));
+    if (age_register != 32'(limit)) begin
+      write_register(REG_AGE_LIMIT, 32'(limit));
+      wait_in_force();
+    end
+    clear_records();
+    recording = 1'b1;
+    position = 100;
+    for (int index = 0; index < position + limit + 200; index++) begin
+      while (queued(0) >= 2) begin
+        @(posedge clk);
+      end
+      if (index == position) begin
+        set_blocked(BLOCKED_HIGH);
+        send(0, older);
+      end else begin
+        send(0, read_of(line_address(stream_pages[index % 4], 4'(traffic_draw(0)))));
+      end
+      if (index == position + 12) begin
+        set_blocked(BLOCKED_LOW);
+      end
+      @(posedge clk);
+    end
+    settle(0);
+    recording = 1'b0;
+
+    // The oldest entry from the cycle after the last older request's last
+    // column command, and never before its own M4
+    older_id = accepted_ids[0][position];
+    became_oldest = accepted_at[0][older_id] + 4;
+    for (int index = 0; index < position; index++) begin
+      if (last_column_at[0][accepted_ids[0][index]] > became_oldest) begin
+        became_oldest = last_column_at[0][accepted_ids[0][index]];
+      end
+    end
+    first = first_command_at[0][older_id];
+    beyond = first - became_oldest - limit;
+    $display("%s: oldest from cycle %0d, first command in cycle %0d, %0d cycles beyond the age limit (bound %0d)",
+             name, became_oldest, first, beyond, allowance);
+    $display("FIGURE overdue_%s_beyond_limit_%0d %0d", name, limit, beyond);
+    if (beyond > allowance) begin
+      fail($sformatf("%s waited %0d cycles as the oldest entry, more than age_limit %0d plus %0d", name,
+                     first - became_oldest, limit, allowance));
+    end
+    if (beyond < 1) begin
+      fail($sformatf("%s issued %0d cycles after it became the oldest entry, so the stream did not hold it back",
+                     name, first - became_oldest));
+    end
+  endtask
+
+  task automatic test_overdue();
+    logic [22:0] open_page;
+    logic [22:0] other_page;
+    begin_phase("metadata warm-up, single-burst lines");
+    open_page  = bank_page(4, 60);
+    other_page = bank_page(4, 61);
+    for (int group = 0; group < 4; group++) begin
+      for (int column = 0; column < 16; column++) begin
+        send(0, write_of(line_address(bank_page(group, 40 + group), 4'(column)), 3'd1));
+      end
+    end
+    send(0, read_of(stored_line(0, other_page)));
+    send(0, read_of(stored_line(0, open_page)));
+    drain();
+    set_gap(0);
+    set_blocked(BLOCKED_LOW);
+
+    // The row miss first precharges its bank. Once overdue, its PRE goes
+    // in the first cycle that only it may use, one cycle after the count
+    // reaches the limit, and is on the port one cycle later.
+    overdue_case("row_miss", read_of(stored_line(0, other_page)), 64, 2);
+    send(0, read_of(stored_line(0, open_page)));
+    drain();
+    overdue_case("row_miss", read_of(stored_line(0, other_page)), 20, 2);
+    send(0, read_of(stored_line(0, open_page)));
+    drain();
+
+    // A write to the open row also waits t_rtw after the last read
+    overdue_case("write", write_of(line_address(open_page, 4'(draw())), 3'd1), 64, 1 + int'(params.t_rtw));
+  endtask
+
+  // Refresh handshakes on both channels, checked cycle by cycle by the
+  // timing monitors and the refresh agents
+  task automatic wait_refreshes(int unsigned count [2], int limit = 6000);
+    int waited;
+    waited = 0;
+    while (lane[0].refresher.refreshes < count[0] || lane[1].refresher.refreshes < count[1]
+           || !lane[0].refresher.quiet() || !lane[1].refresher.quiet()) begin
+      @(posedge clk);
+      if (++waited > limit) begin
+        fail($sformatf("refreshes %0d and %0d of %0d and %0d after %0d cycles", lane[0].refresher.refreshes,
+                       lane[1].refresher.refreshes, count[0], count[1], limit));
+      end
+    end
+  endtask
+
+  task automatic order_refresh();
+    int unsigned count [2];
+    count[0] = lane[0].refresher.refreshes + 1;
+    count[1] = lane[1].refresher.refreshes + 1;
+    lane[0].refresher.ordered = 1;
+    lane[1].refresher.ordered = 1;
+    wait_refreshes(count);
+  endtask
+
+  task automatic set_refresh_periodic(logic on);
+    lane[0].refresher.periodic = on;
+    lane[1].refresher.periodic = on;
+  endtask
+
+  task automatic test_refresh();
+    int unsigned count [2];
+    longint      longest;
+    begin_phase("refresh requested in the first cycle after reset");
+    count = '{1, 1};
+    wait_refreshes(count);
+    lane[0].refresher.after_reset = 1'b0;
+    lane[1].refresher.after_reset = 1'b0;
+
+    spread_pools();
+    begin_phase("metadata warm-up");
+    warm_pools();
+
+    begin_phase("refresh with open rows and no traffic");
+    order_refresh();
+    begin_phase("refresh while every bank is already closed");
+    order_refresh();
+    for (int channel = 0; channel < 2; channel++) begin
+      longest = (channel == 0) ? lane[0].refresher.last_wait : lane[1].refresher.last_wait;
+      if (longest != 3) begin
+        fail($sformatf("channel %0d acknowledged a refresh with every bank closed after %0d cycles, not 3",
+                       channel, longest));
+      end
+    end
+
+    begin_phase("refreshes in mixed traffic, blocked toggling");
+    write_permille = 300;
+    cleared_permille = 100;
+    set_gap(0);
+    set_blocked(BLOCKED_TOGGLE);
+    set_refresh_periodic(1'b1);
+    random_traffic_both(700);
+    begin_phase("refreshes in mixed traffic, blocked at random");
+    blocked_permille = 300;
+    set_blocked(BLOCKED_RANDOM);
+    random_traffic_both(500);
+    set_refresh_periodic(1'b0);
+    set_blocked(BLOCKED_LOW);
+    drain();
+
+    begin_phase("core reset in traffic, refresh in the first cycle after it");
+    lane[0].refresher.after_reset = 1'b1;
+    lane[1].refresher.after_reset = 1'b1;
+    count[0] = lane[0].refresher.refreshes + 1;
+    count[1] = lane[1].refresher.refreshes + 1;
+    reset_in_traffic(200, 4);
+    wait_refreshes(count);
+    lane[0].refresher.after_reset = 1'b0;
+    lane[1].refresher.after_reset = 1'b0;
+    random_traffic_both(200);
+    drain();
+
+    for (int channel = 0; channel < 2; channel++) begin
+      if (channel == 0) begin
+        $display("channel 0: %0d refreshes, ack %0d to %0d cycles after the request", lane[0].refresher.refreshes,
+                 lane[0].refresher.shortest_wait, lane[0].refresher.longest_wait);
+        $display("channel 0: %0d refresh PREs", lane[0].monitor.refresh_precharges);
+      end else begin
+        $display("channel 1: %0d refreshes, ack %0d to %0d cycles after the request", lane[1].refresher.refreshes,
+                 lane[1].refresher.shortest_wait, lane[1].refresher.longest_wait);
+        $display("channel 1: %0d refresh PREs", lane[1].monitor.refresh_precharges);
+      end
+    end
+    longest = lane[0].refresher.longest_wait > lane[1].refresher.longest_wait ? lane[0].refresher.longest_wait
+                                                                              : lane[1].refresher.longest_wait;
+    $display("FIGURE refresh_ack_wait_max %0d", longest);
+  endtask
+
   task automatic final_report();
     for (int channel = 0; channel < 2; channel++) begin
       if (channel == 0) begin
@@ -2012,6 +2416,7 @@ module kauri_sched_tb;
 
   initial begin
     string       name;
+    string       tests [$];
     int unsigned value;
     if ($value$plusargs("test=%s", name)) begin
       test_name = name;
@@ -2028,25 +2433,41 @@ module kauri_sched_tb;
     memory.random_state = next_random(seed ^ 32'h85eb_ca6b);
     lane[0].driver.seed(seed);
     lane[1].driver.seed(~seed);
+    lane[0].refresher.seed(seed);
+    lane[1].refresher.seed(seed);
+
+    split_tests(test_name, tests);
+    if (tests[0] == "refresh") begin
+      lane[0].refresher.after_reset = 1'b1;
+      lane[1].refresher.after_reset = 1'b1;
+    end
 
     wait (armed);
     wait_started();
-    case (test_name)
-      "workload":      test_workload();
-      "latency":       test_latency();
-      "timing_small":  test_timing_small();
-      "timing_large":  test_timing_large();
-      "write_merge":   test_write_merge();
-      "set_interlock": test_set_interlock();
-      "row_hit_race":  test_row_hit_race();
-      "blocked":       test_blocked();
-      "fill_order":    test_fill_order();
-      "resets":        test_resets();
-      "write_rate":    test_write_rate();
-      "age_limit":     test_age_limit();
-      default:         fail($sformatf("unknown test %s", test_name));
-    endcase
-    drain();
+    if ($test$plusargs("bad_address")) begin
+      lane[0].driver.stray_high_bits = 5'b00100;
+    end
+    foreach (tests[index]) begin
+      case (tests[index])
+        "workload":      test_workload();
+        "latency":       test_latency();
+        "timing_small":  test_timing_small();
+        "timing_large":  test_timing_large();
+        "write_merge":   test_write_merge();
+        "set_interlock": test_set_interlock();
+        "row_hit_race":  test_row_hit_race();
+        "blocked":       test_blocked();
+        "fill_order":    test_fill_order();
+        "resets":        test_resets();
+        "write_rate":    test_write_rate();
+        "age_limit":     test_age_limit();
+        "replay_order":  test_replay_order();
+        "overdue":       test_overdue();
+        "refresh":       test_refresh();
+        default:         fail($sformatf("unknown test %s", tests[index]));
+      endcase
+      drain();
+    end
     final_report();
     if (mismatches != 0) begin
       fail($sformatf("design and model differed in %0d cycles", mismatches));
@@ -2060,8 +2481,13 @@ module kauri_sched_tb;
 
   initial begin
     string       name;
+    string       tests [$];
     int unsigned limit;
-    limit = watchdog_limit($value$plusargs("test=%s", name) ? name : "workload");
+    split_tests($value$plusargs("test=%s", name) ? name : "workload", tests);
+    limit = 0;
+    foreach (tests[index]) begin
+      limit += watchdog_limit(tests[index]);
+    end
     repeat (limit) @(posedge clk);
     fail($sformatf("watchdog: the run did not finish in %0d cycles", limit));
   end

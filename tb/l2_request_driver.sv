@@ -19,6 +19,10 @@ module l2_request_driver
   int unsigned gap_permille = 0;
   int unsigned accepted = 0;
 
+  // Set to make the next request carry address bits 33:29, which the port
+  // rules forbid
+  logic [4:0]  stray_high_bits = 5'd0;
+
   task automatic push(request_t request);
     pending.push_back(request);
   endtask
@@ -74,7 +78,8 @@ module l2_request_driver
       end else if (pending.size() != 0 && (draw() % 1000) >= gap_permille) begin
         valid  <= 1'b1;
         write  <= pending[0].write;
-        addr   <= pending[0].addr;
+        addr   <= pending[0].addr | {stray_high_bits, 29'd0};
+        stray_high_bits = 5'd0;
         bursts <= pending[0].write ? pending[0].bursts : 3'(draw());
         id     <= taken ? next_id + 10'd1 : next_id;
       end else begin

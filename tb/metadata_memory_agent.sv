@@ -21,6 +21,7 @@ module metadata_memory_agent
   typedef struct {
     logic [2:0]  tag;
     logic [63:0] data;
+    logic [23:0] line;
     longint      due;
   } response_t;
 
@@ -37,8 +38,13 @@ module metadata_memory_agent
   int unsigned ready_permille = 1000;
   logic        ready_low = 1'b0;
 
+  // A fill of this channel and line is held back, and every later response with it
+  logic        hold_valid = 1'b0;
+  logic [23:0] hold_line = '0;
+
   int unsigned fills = 0;
   int unsigned write_backs = 0;
+  int unsigned answered = 0;
 
   function automatic logic [31:0] draw();
     random_state = next_random(random_state);
@@ -102,6 +108,7 @@ module metadata_memory_agent
           tags_open[fill_req_tag] = 1'b1;
           response.tag  = fill_req_tag;
           response.data = word(fill_req_channel, fill_req_addr);
+          response.line = {fill_req_channel, fill_req_addr};
           response.due  = cycle + longint'(latency);
           if (latency_spread != 0) begin
             response.due += longint'(draw() % (latency_spread + 1));
@@ -113,12 +120,14 @@ module metadata_memory_agent
 
       // Responses in request order, each held until taken
       if (response_taken) begin
+        answered++;
         tags_open[responses[0].tag] = 1'b0;
         void'(responses.pop_front());
       end
       if (fill_rsp_valid && !response_taken) begin
         fill_rsp_valid <= 1'b1;
-      end else if (responses.size() != 0 && responses[0].due <= cycle) begin
+      end else if (responses.size() != 0 && responses[0].due <= cycle
+                   && !(hold_valid && responses[0].line == hold_line)) begin
         fill_rsp_valid <= 1'b1;
         fill_rsp_tag   <= responses[0].tag;
         fill_rsp_data  <= responses[0].data;

@@ -10,7 +10,9 @@ module port_rule_checker
   input  params_t     params,
   input  logic [1:0]  enable_settling,
 
+  input  logic [1:0]  req_valid,
   input  logic [1:0]  req_ready,
+  input  logic [33:0] req_addr [2],
   input  logic [1:0]  cpl_valid,
   input  logic [9:0]  cpl_id [2],
   input  logic [2:0]  cpl_bursts [2],
@@ -30,6 +32,7 @@ module port_rule_checker
   input  logic [1:0]  cmd_last,
   input  logic [9:0]  cmd_id [2],
   input  logic [1:0]  blocked,
+  input  logic [1:0]  refresh_ack,
 
   input  logic        psel,
   input  logic        penable,
@@ -48,6 +51,7 @@ module port_rule_checker
   logic   [1:0] command_history [2];
   logic   [1:0] blocked_before = 2'b00;
   int     apb_edges_in_reset = 0;
+  int     core_edges_in_reset = 0;
 
   task automatic fail(string message);
     $display("BENCH FAIL port rules, cycle %0d: %s", cycle, message);
@@ -92,6 +96,10 @@ module port_rule_checker
       if (cycle > 4) begin
         check_core_quiet("while rst_n is low");
       end
+      core_edges_in_reset++;
+      if (core_edges_in_reset > 3 && refresh_ack !== 2'b00) begin
+        fail($sformatf("refresh_ack %b while rst_n has been low for %0d edges", refresh_ack, core_edges_in_reset));
+      end
       core_release = -1;
       ready_seen = 2'b00;
       command_history[0] = 2'b00;
@@ -100,6 +108,15 @@ module port_rule_checker
     end else begin
       if (core_release < 0) begin
         core_release = cycle;
+      end
+      core_edges_in_reset = 0;
+
+      // The crossbar sends channel-local addresses, so bits 33:29 are zero
+      for (int channel = 0; channel < 2; channel++) begin
+        if (req_valid[channel] === 1'b1 && req_ready[channel] === 1'b1 && req_addr[channel][33:29] !== 5'd0) begin
+          fail($sformatf("l2_req%0d took address %h, whose bits 33:29 are %b and must be zero", channel,
+                         req_addr[channel], req_addr[channel][33:29]));
+        end
       end
 
       // Ready within its limit after the reset ends

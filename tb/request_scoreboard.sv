@@ -27,6 +27,7 @@ module request_scoreboard
   input  logic [13:0] cmd_addr,
   input  logic        cmd_last,
   input  logic [9:0]  cmd_id,
+  input  logic        refresh_request,
 
   input  logic        fill_req_valid,
   input  logic        fill_req_ready,
@@ -55,6 +56,7 @@ module request_scoreboard
     logic        last;
     logic        row_known;
     logic [13:0] row;
+    logic        refresh;
     longint      cycle;
   } command_t;
 
@@ -69,6 +71,10 @@ module request_scoreboard
   logic        row_known [16];
   logic [13:0] row_open [16];
   command_t    delay [2];
+
+  // Request in the last three cycles, newest in bit 0. A PRE on the port
+  // was picked in refresh, with no request behind it, when bit 2 is set.
+  logic [2:0]  request_history = 3'b000;
 
   int unsigned accepted_reads = 0;
   int unsigned accepted_writes = 0;
@@ -116,6 +122,7 @@ module request_scoreboard
     end
     delay[0].valid = 1'b0;
     delay[1].valid = 1'b0;
+    request_history = 3'b000;
   endfunction
 
   task automatic dump();
@@ -219,7 +226,12 @@ module request_scoreboard
       end
 
       // Command from two cycles ago meets its ID
-      if (delay[1].valid) begin
+      if (delay[1].valid && delay[1].refresh) begin
+        if (cmd_id != 10'd0) begin
+          fail($sformatf("refresh PRE to bank %0d (cycle %0d) with cmd_id %0d", delay[1].bank, delay[1].cycle,
+                         cmd_id));
+        end
+      end else if (delay[1].valid) begin
         check_command(delay[1], cmd_id, finished);
         finished_id = cmd_id;
       end
@@ -233,6 +245,8 @@ module request_scoreboard
       current.cycle = cycle;
       current.row_known = row_known[cmd_bank];
       current.row       = row_open[cmd_bank];
+      current.refresh   = cmd_valid && cmd_type == CMD_PRE && request_history[2];
+      request_history   = {request_history[1:0], refresh_request};
       if (cmd_valid && cmd_type == CMD_ACT) begin
         row_known[cmd_bank] = 1'b1;
         row_open[cmd_bank]  = cmd_addr;
