@@ -150,3 +150,62 @@ Runs that do not exist yet are marked "to be named".
        of three only the channel that holds priority may activate.
      - none
      - flow run to be named (sign-off timing of the ECO revision)
+   * - R13
+     - Channel 0 takes A1 (read of page P, miss), B1 (read of page Q, miss) and
+       A2 (write of P line 5, joins P's fill). P's fill comes back and A1
+       replays while B1's fill is held. A new read A3 of P line 5 hits. If A2
+       were ordered behind B1 and the same-line compare saw only the queue and
+       M2 to M3, A3's RD would issue before A2's WR and return the old burst
+       count.
+     - serious
+     - None needed. Replays are ordered only among entries in state replay, so
+       A2 replays right after A1, and a lookup of a line that still has a
+       replay entry is written behind it in the miss buffer.
+     - pipeline: "read did not return the latest older write"
+     - bench ``test=set_interlock,replay_order`` (24 placements of A3, the
+       scoreboard's line order and burst count)
+   * - R14
+     - Lines 0x0_0000_0000 and 0x0_2000_0000 of one channel have different
+       metadata but the same bank, row and column, so the second write
+       destroys the first.
+     - serious
+     - The L2 port carries the channel-local address and ``A[33:29]`` must be
+       zero. The crossbar removes the device and channel select bits.
+     - none
+     - port rule on every accepted request in every run, seen failing with
+       ``+bad_address``
+   * - R15
+     - Single-burst row-hit reads on four bank groups arrive every cycle. An
+       older request to another row of a fifth bank, or an older write to an
+       open row behind the reads' read-to-write timer, never issues, because
+       any eligible column command wins and the age limit only enables a PRE.
+     - serious
+     - The channel counts how long its oldest entry has been oldest. From
+       ``age_limit`` cycles on, only that entry may issue, and a starving bank
+       holds back none of its column commands.
+     - none
+     - bench ``test=age_limit,overdue`` (the row miss waits 2 cycles beyond
+       ``age_limit``, the write 7, equal to the derived bounds)
+   * - R16
+     - Bank 3 has row 7 open when the PHY must refresh. ``blocked`` only
+       suppresses commands, so the PHY either refreshes an open bank or
+       precharges it behind the scheduler's back, after which an RD goes to a
+       closed bank.
+     - serious
+     - ``phyN_refresh_request`` and ``phyN_refresh_ack``. The scheduler
+       precharges every bank, waits ``t_rp``, acknowledges and issues nothing
+       until the request falls. Banks are closed afterwards.
+     - none
+     - bench ``test=refresh`` (refresh agent and monitor rules on the
+       handshake, PRE order and first command after a refresh)
+   * - R17
+     - In the ECO revision, three ACTs are in the shared window and only
+       channel 1 wants the fourth. It issues in cycle t while channel 0 gains a
+       candidate, and channel 0's registered view of the other count does not
+       yet hold that ACT, so it issues a fifth in t+1.
+     - serious
+     - Each channel will export a registered flag that it may activate in the
+       current cycle, which the other channel counts as an issued ACT in ECO
+       mode. The ECO revision is not built yet.
+     - none
+     - to be named (the ECO revision's bench, with this case in its test plan)

@@ -72,3 +72,34 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# Power and IR drop
+# The specification states its targets at SS, so power is taken there. The
+# macros' Liberty has no power, so each instance adds the specification's
+# figure. The supplies are fed at the block pins on M9.
+[power]
+mode = "func"
+corner = "SS"
+macro_mw = { fakeram_256x64 = 1.6, fakeram_256x128 = 2.8, fakeregfile_32x46 = 0.4 }
+
+# Clock-domain crossings
+# Each of these single bits is a register of its own domain, so the
+# synchronizer sees one foreign flop.
+[[crossing]]
+scheme = "synchroniser"
+from = ["crossing.request", "crossing.acknowledge", "channel0.idle", "channel1.idle"]
+reason = "parameter handshake toggles and the channels' idle status, each through a two-stage synchronizer"
+
+# The holding register is loaded only at the start of a round and is stable
+# until the core has seen the request toggle and loaded its copy.
+[[crossing]]
+scheme = "qualified"
+from = ["crossing.held"]
+to = ["crossing.params"]
+reason = "parameter bundle, loaded by the core only after the request toggle has passed crossing.request_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously and released through their own two-stage synchronizers"
