@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn scan gplace dplace place image check early ci model synth-sizes clean FORCE
+.PHONY: all synth floorplan pdn scan gplace dplace place image check early ci signoff own-checks model synth-sizes clean FORCE
 
 # Empty QUEUE_DEPTH keeps the RTL's own value, which signoff also uses.
 QUEUE_DEPTH ?=
@@ -121,6 +121,20 @@ early: $(CHECK_DB)
 ci:
 	signoff run signoff/kauri_sched.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/ci/function
 	$(MAKE) check early CHECK_DB=$(BUILD)/5_gplace.odb
+
+# Back end and hand-off views
+include flow/backend.mk
+include flow/checks.mk
+
+# Whole sign-off, outside CI
+# Rebuilds to GDS and the views, then runs every check of the command and the
+# project's own scripts. Each part runs even if an earlier one failed, and
+# the target fails if any did.
+signoff: gds views
+	status=0; \
+	signoff run signoff/kauri_sched.toml -j $(THREADS) --out build/signoff/kauri_sched || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 # Protocol models of the metadata side, outside CI
 model:

@@ -641,19 +641,19 @@ Size and floorplan
      - Measured at queue depth 24
    * - cells
      - about 50,000
-     - 71,462 after synthesis, 72,953 placed
+     - 72,330 after synthesis
    * - flops
      - about 9,000 scan flops
-     - 9,678, of which 9,666 scan flops
+     - 9,734
    * - standard-cell area
      - 7,400 um2
-     - about 10,000 um2 with scan flops
+     - 9,975 um2 with scan flops
    * - macros (8 fakeram_256x64, 2 fakeram_256x128, 2 fakeregfile_32x46)
      - 8,630 um2
-     - 8,630 um2
+     - 8,631 um2
    * - core at 52% utilization, 1.3:1
      - 200 x 154 um
-     - 215.24 x 165.51 um
+     - 215.68 x 165.78 um
 
 The core is sized by the floorplan script from the synthesized netlist, with
 each flop counted at the area of its scan twin. Most of the cells above the
@@ -690,7 +690,7 @@ The floorplan follows the data flow from the north edge to the south edge.
      - 163
      - fill port
    * - south
-     - 68
+     - 72
      - PHY ports, ``clk``, ``rst_n``
    * - east
      - 117

@@ -22,8 +22,14 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # Repair
 estimate_parasitics -placement
+# Scan enable and test mode are held at 0 by case analysis in this SDC,
+# which makes buffer_ports and repair_design pass over them. They are
+# released for buffering, because scan_en reaches every scan flop and clock
+# gate.
+unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports -inputs -outputs
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 # repair_timing stops after one sweep with endpoints still failing, so it
 # runs twice. On the first placed run the second sweep took the loop from
 # -200 to -29 ps.

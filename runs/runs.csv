@@ -8,3 +8,6 @@ synth_32,05_synthesis_by_depth.rst,7a3b383,32,synthesis,85565,74823,,,,,,,,,
 synth_40,05_synthesis_by_depth.rst,7a3b383,40,synthesis,101324,88756,,,,,,,,,
 synth_48,05_synthesis_by_depth.rst,7a3b383,48,synthesis,122599,106879,,,,,,,,,
 place_03,06_depth24_placement.rst,9ea53b0,24,detailed placement,71462,63248,-0.0048,-0.0427,-0.0048,not run,not read,not routed,18874,0.53,0.032
+place_04,07_first_clock_tree.rst,d3bb71f,24,detailed placement,72330,63942,-0.0058,-0.0392,-0.0020,not run,0,not routed,,,
+cts_01,07_first_clock_tree.rst,3ce6aa5,24,clock tree (stopped in hold repair),71462,63248,-0.207,-50.37,,-0.069,not run,not routed,,,
+cts_02,08_first_full_pass.rst,d3bb71f,24,clock tree,72330,63942,-0.0716,-4.432,-0.0266,-0.0044,not run,not routed,,,

@@ -1,0 +1,78 @@
+# kauri_sched back end: clock tree, routing, finishing and hand-off views
+# Included by the Makefile, after the placement stages.
+
+.PHONY: cts groute droute finish gds views
+
+FINAL := $(BUILD)/final
+CORNERS := SS FF TT
+STAGE_TIME = /usr/bin/time -f '%e s, %M kB' -o $(BUILD)/logs/$(basename $(@F)).time
+
+# Clock tree
+cts: $(BUILD)/7_cts.odb
+
+$(BUILD)/7_cts.hash: $(BUILD)/6_dplace.odb $(SDC) flow/cts.tcl flow/report_timing.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(BUILD)/7_cts.odb: $(BUILD)/7_cts.hash
+	INPUT_DB=$(BUILD)/6_dplace.odb SDC=$(SDC) OUTPUT_DB=$@ REPORT_DIR=$(BUILD)/reports \
+	$(STAGE_TIME) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/7_cts.log; test $${PIPESTATUS[0]} -eq 0
+
+# Global route
+groute: $(BUILD)/8_groute.odb
+
+$(BUILD)/8_groute.hash: $(BUILD)/7_cts.odb $(SDC) flow/groute.tcl flow/report_timing.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(BUILD)/8_groute.odb: $(BUILD)/8_groute.hash
+	INPUT_DB=$(BUILD)/7_cts.odb SDC=$(SDC) OUTPUT_DB=$@ REPORT_DIR=$(BUILD)/reports \
+	$(STAGE_TIME) $(OPENROAD) flow/groute.tcl 2>&1 | tee $(BUILD)/logs/8_groute.log; test $${PIPESTATUS[0]} -eq 0
+
+# Detailed route
+droute: $(BUILD)/9_droute.odb
+
+$(BUILD)/9_droute.hash: $(BUILD)/8_groute.odb flow/droute.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(BUILD)/9_droute.odb: $(BUILD)/9_droute.hash
+	INPUT_DB=$(BUILD)/8_groute.odb OUTPUT_DB=$@ REPORT_DIR=$(BUILD)/reports \
+	$(STAGE_TIME) $(OPENROAD) flow/droute.tcl 2>&1 | tee $(BUILD)/logs/9_droute.log; test $${PIPESTATUS[0]} -eq 0
+
+# Fill, final database, DEF, netlist and SDC
+# The sign-off reads the database under its hand-off name, a hard link.
+finish: $(BUILD)/10_final.odb
+
+$(BUILD)/10_final.hash: $(BUILD)/9_droute.odb $(SDC) flow/finish.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(BUILD)/10_final.odb: $(BUILD)/10_final.hash
+	INPUT_DB=$(BUILD)/9_droute.odb SDC=$(SDC) OUTPUT_DB=$@ FINAL_DIR=$(FINAL) \
+	$(STAGE_TIME) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/10_final.log; test $${PIPESTATUS[0]} -eq 0
+	ln -f $@ $(FINAL)/kauri_sched.odb
+
+# GDS
+gds: $(FINAL)/kauri_sched.gds
+
+$(BUILD)/gds.hash: $(BUILD)/10_final.odb design.json scripts/stream_gds.py FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(FINAL)/kauri_sched.gds: $(BUILD)/gds.hash
+	$(STAGE_TIME) klayout -zz -r scripts/stream_gds.py \
+	    -rd def_file=$(FINAL)/kauri_sched.def -rd gds_file=$@ 2>&1 | tee $(BUILD)/logs/gds.log; test $${PIPESTATUS[0]} -eq 0
+
+# Hand-off views
+# Each corner is written in a session of its own, from the functional SDC
+# without its input driving cells. The slow corner also writes the LEF.
+VIEWS_SDC := $(BUILD)/views/kauri_sched_views.sdc
+
+views: $(foreach corner,$(CORNERS),$(FINAL)/kauri_sched_$(corner).lib)
+
+$(VIEWS_SDC): $(SDC)
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $< > $@
+
+$(BUILD)/views/%.hash: $(BUILD)/10_final.odb $(VIEWS_SDC) flow/views.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$*)
+
+$(FINAL)/kauri_sched_%.lib: $(BUILD)/views/%.hash
+	INPUT_DB=$(BUILD)/10_final.odb SDC=$(VIEWS_SDC) CORNER=$* FINAL_DIR=$(FINAL) \
+	$(STAGE_TIME) $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_$*.log; test $${PIPESTATUS[0]} -eq 0

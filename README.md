@@ -76,7 +76,7 @@ same database once changed. The aim of 20 minutes is not met.
 | `sim/` | simulation models of the SRAM macros and of the kit cells that the RTL instantiates |
 | `constraints/` | SDC for the functional and scan-shift modes |
 | `flow/` | Tcl flow over Yosys and OpenROAD, one file per stage |
-| `scripts/` | the project's own checks (floorplan and scan targets, Vt share) |
+| `scripts/` | the project's own checks (floorplan and scan targets, Vt share, scan shift simulation, four-state simulation, clock tree, targets) and the GDS stream |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, integration notes, protocol models, design review |
 | `runs/` | table of flow runs and records of the runs that decided something |
@@ -95,6 +95,10 @@ is installed, and `signoff`, the sign-off command. Only `SIGNOFF PASS` from
 |---|---|
 | `make ci` | the test command: lock, design, bench and mutant checks, the flow through global placement, the early sign-off check on the placed database, and the floorplan check |
 | `make place` | synthesis, floorplan, power grid, scan replacement, global and detailed placement |
+| `make cts groute droute finish` | clock tree, global route, detailed route, fill and the final database, DEF, netlist and SDC |
+| `make gds views` | hand-off views: GDS, and for each corner (SS, FF, TT) Liberty and SPEF, with the LEF abstract |
+| `make own-checks` | the project's own checks: scan shift through every chain, four-state RTL run, clock tree report, outline, utilization, Vt share and routing layers |
+| `make signoff` | rebuilds to GDS and the views, then runs the whole `signoff run` and the own checks; outside CI, hours |
 | `make model` | the Murphi protocol models (outside CI, about seven minutes) |
 | `make clean` | removes `build/flow` |
 
