@@ -103,3 +103,22 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "both resets are asserted asynchronously and released through their own two-stage synchronizers"
+
+# Register map
+# Each timing word packs four 6-bit fields at bytes 0 to 3, so bits 7:6 of
+# bytes 1 to 3 are reserved, read as zero and ignore writes. Transfers are
+# whole words, so paddr[1:0] is not decoded.
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[14]", "apb_prdata[15]", "apb_prdata[22]", "apb_prdata[23]", "apb_prdata[30]", "apb_prdata[31]"]
+reason = "reserved bits 7:6 of bytes 1 to 3 of every register read as zero"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "word addresses only, and reserved bits 7:6 of bytes 1 to 3 ignore writes"
+
+[[allow]]
+what = "unread_input"
+names = ["l2_req0_addr[0]", "l2_req0_addr[1]", "l2_req0_addr[2]", "l2_req0_addr[3]", "l2_req0_addr[4]", "l2_req0_addr[5]", "l2_req0_addr[6]", "l2_req1_addr[0]", "l2_req1_addr[1]", "l2_req1_addr[2]", "l2_req1_addr[3]", "l2_req1_addr[4]", "l2_req1_addr[5]", "l2_req1_addr[6]"]
+reason = "requests carry the byte address of a 128-byte line, whose bits 6:0 are zero"

@@ -16,42 +16,54 @@ state and pick logic in the south band above their PHY pins.
 
 ## Status
 
-No whole sign-off run has been made yet: the design is placed but not yet
-clock-tree synthesised or routed, so it is **not signed off**. The figures
-below come from commit 9ea53b0 (queue depth 24) and the runs named beside them. The placed
-design is one flat level, so the sign-off timing run will also be the flat
-timing.
+The design is **not signed off**. No whole `signoff run` has finished yet.
+The figures below come from commit d3bb71f (queue depth 24) and the runs named
+beside them. The design is one flat level, so the sign-off timing run is also
+the flat timing, and no second timer is used.
+
+RTL freeze is declared at commit d3bb71f: the RTL of that commit is the one
+laid out in runs/08. Later RTL changes need a reason from a report, a review
+or a failing test. The first such candidate is known (runs/08): selecting the
+pseudo-LRU and dirty row at M1 for the victim choice.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Core clock 800 MHz at SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | WNS -4.8 ps, TNS -42.7 ps in `func` | placement, [runs/06](runs/06_depth24_placement.rst) | open: placement estimate, no tree or routing yet |
-| One-cycle command-selection loop | worst loop slack -4.8 ps, history in [runs/loop_slack](runs/loop_slack.rst) | placement, runs/06 | open |
-| Hold 8 ps at SS and FF | not measured | none | open: needs the clock tree |
+| Core clock 800 MHz at SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | WNS -71.6 ps, TNS -4.43 ns in `func`, propagated clocks on placement parasitics | clock tree, [runs/08](runs/08_first_full_pass.rst) | open: write-back path through the M2 row select, see runs/08 |
+| One-cycle command-selection loop | worst loop slack -26.6 ps after the tree, -2.0 ps placed | runs/08, [runs/loop_slack](runs/loop_slack.rst) | open |
+| Hold 8 ps at SS and FF | -4.4 ps after the tree and legalization | runs/08 | open: no routed or extracted figure yet |
 | One column command per channel per cycle (row-hit reads across bank groups) | 1000 permille | `signoff --only bench`, `test=workload` | met |
-| Hit read to first command within 5 cycles | 5 cycles | `signoff --only bench`, `test=latency` | met |
-| Writes in one 2 KB page / alternating pages | 1000 / 500 permille | `test=write_rate` | met (rates stated in the specification) |
-| Outline about 1.3:1 at 52% starting utilization | 215.24 x 165.51 um (1.300), 52% at floorplan, 53.0% placed | `make check` on the placed database | met |
-| SLVT at most 32% of cells | 3.2% | `scripts/vt_share.tcl` on the placed database | met |
-| Signal routing on M1 to M7 | flow set to M2 to M7 | `make check` | met in settings; no routing yet |
-| About 50,000 cells, `QUEUE_DEPTH` 24 to 48 | 71,462 cells (63,248 logic) at depth 24 | synthesis, [runs/03](runs/03_queue_depth.rst), [runs/05](runs/05_synthesis_by_depth.rst) | open: 43% above the estimate, inside the 100,000 limit |
-| Static IR drop at most 3% per rail | not measured | none | open: needs routing and power |
-| Scan: full, 15 chains on `clk`, one on `pclk` | 9,666 scan flops, chains of 631 to 632 flops and 195 | `make check` | met at placement |
-| Bench, coverage and mutants | 12 runs pass; 99.4% lines, 98.2% branches; mutants 30 of 30 and 19 of 20 | `signoff --only design,bench,coverage,mutants` | met |
+| Hit read to first command within 5 cycles | 5 cycles | `signoff --only bench`, `test=latency,write_rate` | met |
+| Writes in one 2 KB page / alternating pages | 1000 / 500 permille | `test=latency,write_rate` | met (rates stated in the specification) |
+| Outline about 1.3:1 at 52% starting utilization | 215.68 x 165.78 um (1.301), 53.3% placed | `make check` on the placed database | met |
+| SLVT at most 32% of cells | 3.2% placed | `scripts/vt_share.tcl` | met at placement |
+| Signal routing on M1 to M7 | flow routes M2 to M7 | `make check` | met in settings; no detailed route yet |
+| About 50,000 cells, `QUEUE_DEPTH` 24 to 48 | 72,330 cells (63,942 logic) at depth 24 | synthesis, runs/08 | open: 45% above the estimate, inside the 100,000 limit |
+| Static IR drop at most 3% per rail | not measured | none | open: needs the routed database |
+| Scan: full, 15 chains on `clk`, one on `pclk` | chains of 631 to 636 flops and 195; shift simulation passes on the placed netlist | `scripts/scan_shift_sim.py` | met at placement |
+| No control output unknown after reset (four-state) | passes | `scripts/xprop_sim.py` | met |
+| Bench, coverage and mutants | 12 runs pass; coverage and mutants pass | `signoff --only design,bench,coverage,mutants` | met |
 | Constraints in both modes | lock, sdc, constrained, exceptions pass | `signoff --early` on the placed database | met |
 
-Closed so far: the specification, interface, review table, protocol models,
-reference model, full-size RTL, testbench and the flow through detailed
-placement. Open: clock tree, routing, GDS, the whole sign-off run (timing with
-extracted parasitics in both modes, power, IR drop, DRC, LVS, gate-level
-simulation, equivalence), the hand-off views and the ECO revision.
+Closed so far: the specification, interface, review table (R1 to R17),
+protocol models, reference model, full-size RTL, testbench, the flow through
+the clock tree, and the project's own checks. Open: routing, GDS, the whole
+sign-off run (timing with extracted parasitics in both modes, power, IR drop,
+DRC, LVS, gate-level simulation, equivalence), the hand-off views and the ECO
+revision.
 
 Known weaknesses:
-- An ACT to a closed bank waits for a cycle with no eligible column command,
-  so a saturated row-hit stream on other banks holds it back without bound.
-  The age limit bounds only precharges. The specification says so.
-- The pseudo-LRU and dirty state use 256 clock gates a channel, which the
-  clock tree has yet to absorb.
-- Cell count is 43% above the planned estimate. Most of it is the two
+- The clock gates' clock pins arrive 50 to 150 ps before the registers that
+  drive their enables (runs/07), which the write-back gate still misses by.
+- Global routing after the tree overflows in the south-east corner, where
+  channel 1's queue meets the PHY and APB pins (runs/08).
+- Mutant survivors: a stuck-at-0 on a high tag bit (tag bits that
+  ``A[33:29]`` feed are always zero under the port rule), a stuck reset in
+  the queue-empty logic, and ``data_enable`` stuck at 1, which is believed
+  equivalent.
+- The replay-order run never reaches the window in which a new lookup meets
+  a line's replay at M3, so a change that let such a lookup pass the replay
+  would not be caught by that run.
+- Cell count is 45% above the planned estimate. Most of it is the two
   channels' eligibility logic, which computes each entry's next flags both
   with and without the cycle's issue to keep the loop to one cycle.
 
