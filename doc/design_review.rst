@@ -43,7 +43,7 @@ Runs that do not exist yet are marked "to be named".
      - pipeline: "lookup of the set beside install slot 1" and "slot 2",
        "install of a line that is already cached", "line in one way only",
        "install over a dirty register"
-     - bench ``test=set_interlock``
+     - bench ``test=set_interlock,replay_order``
    * - R3
      - Bank 0 is open on row 7. X (row 9) issues PRE in cycle 4 while R (row 7)
        is queued with a row-hit bit from an M1 compare, so R's RD goes to a
@@ -114,7 +114,7 @@ Runs that do not exist yet are marked "to be named".
        two cycles.
      - the pipeline model checks that the register keeps data correct, not the
        rates
-     - bench ``test=write_rate``, which prints both acceptance rates
+     - bench ``test=latency,write_rate``, which prints both acceptance rates
    * - R9
      - A read that needs PRE on bank 2 never wins while a row hit is eligible
        every cycle.
@@ -123,7 +123,7 @@ Runs that do not exist yet are marked "to be named".
        row-hit preference yields to it. The reference model follows the same
        rule.
      - none
-     - bench ``test=age_limit``
+     - bench ``test=age_limit,overdue``
    * - R10
      - Holding the command register kept ``cmd_valid`` high in a blocked
        cycle, so one RD appeared twice.

@@ -13,10 +13,8 @@ if {![grt::have_routes]} {
 
 # Route
 # Signals stay on M2 to M7. The supply mesh above M7 is fixed wiring.
-lassign [split $signal_layers -] bottom_layer top_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route \
-    -bottom_routing_layer $bottom_layer \
-    -top_routing_layer $top_layer \
     -output_drc $report_dir/$stage.drc.rpt \
     -drc_report_iter_step 10 \
     -verbose 1

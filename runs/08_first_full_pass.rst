@@ -54,3 +54,71 @@ for repair_design in global placement and global route, which gave it 483
 buffers here. A first route with 0.45 on M2 and 0.35 on M3 was still removing
 overflow after 14 extra iterations of a minute each and was stopped. The
 stage now uses the placement trial's flat 0.25.
+
+With 0.15 on every layer the route needed 10 extra iterations and ended with
+no overflow, at 31% of the tracks::
+
+    Total          5103521       1580440           30.97%             0 /  0 /  0
+
+Repair on the global-route parasitics then ran as after the tree. Setup
+repair started at -117.3 ps and ended at -113.3 ps with 1,267 failing
+endpoints, and hold repair placed 358 more buffers::
+
+    final | 0 | 1970 | 18 | 0 | 18 | +0.0% | -113.327 | -69591.8 | -28164.0 | 1267 | misses/writeback_gate.gate_cell/ENA
+    wns_ps -112.5
+    tns_ps -28275.8
+    loop_slack_ps -83.1
+    hold_ps 5.0
+
+The loop lost about 57 ps against the tree stage's placement estimate. Its
+worst path runs from one ready flag of channel 1 through 17 cells to another,
+with four buffers of fanout nine or ten on the way, so the next placement
+needs the loop's ready flags and pick logic kept together more tightly.
+
+Checks on the clock-tree netlist
+--------------------------------
+
+``signoff run --only gatesim,equiv,rtl,structure,crossings,size`` on a copy of
+the configuration that names 7_cts.odb as the final database: equiv, rtl,
+gatesim (24 of 24), crossings and size pass. structure first failed on 6
+constant APB read bits and 22 unread inputs, all reserved register bits, the
+word offset of the APB address and the line offset of the L2 address. They
+are listed under ``[[allow]]`` with those reasons, and structure then passes.
+
+The clock tree report (``scripts/clock_tree_report.tcl``) on 7_cts.odb::
+
+    clk registers: 9543 clock pins, arrival 249.9 to 406.3 ps, late mean 367.9 ps
+    clk macros: 14 clock pins, arrival 249.9 to 315.9 ps
+    FAIL register_skew clk 119.4 ps at the registers, limit 20
+    pclk registers: 203 clock pins, arrival 121.3 to 158.1 ps, late mean 149.6 ps
+
+The limit of 20 ps is the loop budget's skew allowance. The tree misses it by
+about 100 ps, mostly between flops behind clock gates and free-running flops.
+
+Detailed route
+--------------
+
+The first start stopped at once, because this OpenROAD build refuses
+``-bottom_routing_layer`` on detailed_route (DRT-0509), and the stage now
+sets the layers with set_routing_layers. The second start, on 15 threads,
+took 4 minutes for pin access and 1 for track assignment. Its first pass
+reached 50% after 30 minutes, with 21,334 violations counted at 30%::
+
+    Completing 30% with 21334 violations.
+    Completing 50% with 21334 violations.
+
+It was still in that pass when this record was written, so there is no
+routed database, GDS, DRC, LVS, IR or extracted timing figure from this run.
+At that rate detailed routing of this placement takes well over an hour.
+
+What follows
+------------
+
+- Timing: the write-back path needs the M1 row read (above), and the loop
+  lost 57 ps to global-route wiring. Both call for a new placement before
+  more routing time is spent.
+- Congestion: the south-east corner overflowed at an adjustment of 0.25,
+  and the first routing pass is slow. A lower placement density there, or
+  moving the APB block's logic away from channel 1's queue, should be judged
+  at global route first.
+- The whole ``signoff run`` waits for a routed database.

@@ -11,3 +11,7 @@ place_03,06_depth24_placement.rst,9ea53b0,24,detailed placement,71462,63248,-0.0
 place_04,07_first_clock_tree.rst,d3bb71f,24,detailed placement,72330,63942,-0.0058,-0.0392,-0.0020,not run,0,not routed,,,
 cts_01,07_first_clock_tree.rst,3ce6aa5,24,clock tree (stopped in hold repair),71462,63248,-0.207,-50.37,,-0.069,not run,not routed,,,
 cts_02,08_first_full_pass.rst,d3bb71f,24,clock tree,72330,63942,-0.0716,-4.432,-0.0266,-0.0044,not run,not routed,,,
+groute_01,08_first_full_pass.rst,d3bb71f,24,global route (0.45/0.35 adjustments; stopped with overflow),72330,63942,,,,,not cleared after 14 iterations,not routed,,,
+groute_02,08_first_full_pass.rst,d3bb71f,24,global route (0.25; stopped with overflow),72330,63942,,,,,1214 after 2 iterations,not routed,,,
+groute_03,08_first_full_pass.rst,d3bb71f,24,global route,72330,63942,-0.1125,-28.28,-0.0831,0.0050,0,not routed,,,
+droute_01,08_first_full_pass.rst,d3bb71f,24,detailed route (first pass at 50%),72330,63942,,,,,0,21334 in the first pass,,,

@@ -10,14 +10,20 @@ at 800 MHz with 12 SRAM macros.
 
 ![Placed layout](doc/layout.png)
 
-The picture shows the placed design: the metadata macros in the two north
-corners, the miss buffer between them, and the two channels' queues, bank
-state and pick logic in the south band above their PHY pins.
+The picture shows the placed design of commit d3bb71f (runs/08): the
+metadata macros in the two north corners, the lookup logic (blue) and miss
+buffer (cyan) between them, and in the south band above the PHY pins the
+two channels' queue fields (orange), ready flags and bank state (red) and the
+flattened pick and eligibility logic (grey), with the APB registers and
+parameter crossing (yellow) at the east edge. It is the placement, not a routed
+layout, because detailed routing has not finished.
 
 ## Status
 
-The design is **not signed off**. No whole `signoff run` has finished yet.
-The figures below come from commit d3bb71f (queue depth 24) and the runs named
+The design is **not signed off**. No whole `signoff run` has been made: the
+first full pass reached global route with no overflow, and its detailed route
+had not finished (runs/08). There is no routed database or GDS yet. The
+figures below come from commit d3bb71f (queue depth 24) and the runs named
 beside them. The design is one flat level, so the sign-off timing run is also
 the flat timing, and no second timer is used.
 
@@ -28,25 +34,27 @@ pseudo-LRU and dirty row at M1 for the victim choice.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Core clock 800 MHz at SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | WNS -71.6 ps, TNS -4.43 ns in `func`, propagated clocks on placement parasitics | clock tree, [runs/08](runs/08_first_full_pass.rst) | open: write-back path through the M2 row select, see runs/08 |
-| One-cycle command-selection loop | worst loop slack -26.6 ps after the tree, -2.0 ps placed | runs/08, [runs/loop_slack](runs/loop_slack.rst) | open |
-| Hold 8 ps at SS and FF | -4.4 ps after the tree and legalization | runs/08 | open: no routed or extracted figure yet |
+| Core clock 800 MHz at SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | WNS -112.5 ps, TNS -28.3 ns in `func` on global-route parasitics (-71.6 ps after the tree) | global route, [runs/08](runs/08_first_full_pass.rst) | open: write-back path through the M2 row select, see runs/08 |
+| One-cycle command-selection loop | worst loop slack -83.1 ps after global route, -26.6 ps after the tree, -2.0 ps placed | runs/08, [runs/loop_slack](runs/loop_slack.rst) | open |
+| Hold 8 ps at SS and FF | +5.0 ps after global route (repair margin 5 ps) | runs/08 | open: no extracted figure yet |
+| Clock skew | 119.4 ps at the registers, insertion 250 to 406 ps at SS | `scripts/clock_tree_report.tcl` on the tree, runs/08 | open: the loop budget allows 20 ps |
 | One column command per channel per cycle (row-hit reads across bank groups) | 1000 permille | `signoff --only bench`, `test=workload` | met |
 | Hit read to first command within 5 cycles | 5 cycles | `signoff --only bench`, `test=latency,write_rate` | met |
 | Writes in one 2 KB page / alternating pages | 1000 / 500 permille | `test=latency,write_rate` | met (rates stated in the specification) |
 | Outline about 1.3:1 at 52% starting utilization | 215.68 x 165.78 um (1.301), 53.3% placed | `make check` on the placed database | met |
 | SLVT at most 32% of cells | 3.2% placed | `scripts/vt_share.tcl` | met at placement |
-| Signal routing on M1 to M7 | flow routes M2 to M7 | `make check` | met in settings; no detailed route yet |
+| Signal routing on M1 to M7 | flow routes M2 to M7; global route with no overflow | `make check`, runs/08 | met in settings; no detailed route yet |
 | About 50,000 cells, `QUEUE_DEPTH` 24 to 48 | 72,330 cells (63,942 logic) at depth 24 | synthesis, runs/08 | open: 45% above the estimate, inside the 100,000 limit |
 | Static IR drop at most 3% per rail | not measured | none | open: needs the routed database |
 | Scan: full, 15 chains on `clk`, one on `pclk` | chains of 631 to 636 flops and 195; shift simulation passes on the placed netlist | `scripts/scan_shift_sim.py` | met at placement |
 | No control output unknown after reset (four-state) | passes | `scripts/xprop_sim.py` | met |
-| Bench, coverage and mutants | 12 runs pass; coverage and mutants pass | `signoff --only design,bench,coverage,mutants` | met |
+| Bench, coverage and mutants | 12 runs pass; coverage (90% of lines and branches) and mutants pass | `signoff --only design,bench,coverage,mutants` | met |
+| Gate-level runs, equivalence, structure, crossings on the clock-tree netlist | pass | `signoff --only gatesim,equiv,rtl,structure,crossings,size` on 7_cts.odb, runs/08 | met on that netlist; the final netlist is not built |
 | Constraints in both modes | lock, sdc, constrained, exceptions pass | `signoff --early` on the placed database | met |
 
 Closed so far: the specification, interface, review table (R1 to R17),
 protocol models, reference model, full-size RTL, testbench, the flow through
-the clock tree, and the project's own checks. Open: routing, GDS, the whole
+global route, and the project's own checks. Open: detailed routing, GDS, the whole
 sign-off run (timing with extracted parasitics in both modes, power, IR drop,
 DRC, LVS, gate-level simulation, equivalence), the hand-off views and the ECO
 revision.
@@ -54,8 +62,9 @@ revision.
 Known weaknesses:
 - The clock gates' clock pins arrive 50 to 150 ps before the registers that
   drive their enables (runs/07), which the write-back gate still misses by.
-- Global routing after the tree overflows in the south-east corner, where
-  channel 1's queue meets the PHY and APB pins (runs/08).
+- Global routing after the tree overflowed in the south-east corner, where
+  channel 1's queue meets the PHY and APB pins, until the layer adjustment
+  came down to 0.15, and the first detailed-routing pass is slow (runs/08).
 - Mutant survivors: a stuck-at-0 on a high tag bit (tag bits that
   ``A[33:29]`` feed are always zero under the port rule), a stuck reset in
   the queue-empty logic, and ``data_enable`` stuck at 1, which is believed
@@ -69,13 +78,16 @@ Known weaknesses:
 
 ## Continuous integration
 
-`.ci/run` calls `make ci`. A run of it on a clean clone of commit 9ea53b0 with
-four threads, while other runs shared the machine, took about 52 minutes: 20
-for the bench, coverage and mutant checks, 28 for synthesis through global
-placement, and 4 for the floorplan check and the early sign-off check. That
-run's floorplan check failed on cells that global placement leaves in macro
-halos, which the check now judges only after legalization. It passed on the
-same database once changed. The aim of 20 minutes is not met.
+`.ci/run` calls `make ci`, which runs `signoff run --only
+lock,design,bench,coverage,mutants`, the flow through global placement, the
+floorplan and scan check and `signoff --early` on the placed database.
+Coverage is part of CI from the RTL freeze on. The last landing's CI took
+2,193 s (about 37 minutes), over the 20-minute aim. The flow part of this
+commit's `make ci` was run on a scratch build (global placement WNS +0.1 ps,
+floorplan check and early check pass), and its sign-off part
+(`--only lock,coverage,mutants` and `--only design,bench`) passed on the same
+RTL, model and bench. The README's test command was not run as a whole on a
+clean clone for this commit.
 
 ## Layout of the repository
 
