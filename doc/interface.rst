@@ -250,7 +250,7 @@ Where requests meet
 -------------------
 
 Requests meet on a line, on a metadata word, on a set, on a bank, on the miss
-buffer and on the completion ports. The outcome is fixed in every case, except
+buffer, on the completion ports and with a refresh. The outcome is fixed in every case, except
 where the table says that the order is free.
 
 .. list-table::
@@ -275,8 +275,13 @@ where the table says that the order is free.
    * - a hit behind a miss of another line in the same set
      - does not wait; order between the two lines is free
    * - requests of different lines on one bank
-     - oldest row hit first, then the oldest other request; bounded by the
-       age limit
+     - oldest row hit first, then the oldest other request; once the oldest
+       entry has been oldest for ``age_limit`` cycles, it alone issues until
+       its last burst
+   * - a refresh request against queued requests
+     - queued requests stop issuing from the second cycle after the request
+       is first high; every bank is precharged, lowest first; after the
+       refresh, requests resume from closed banks with an ACT
    * - fills against write-backs
      - one ordered port; a write-back leaves before any later fill of its line
    * - both channels miss in one cycle
