@@ -48,7 +48,7 @@ pseudo-LRU and dirty row at M1 for the victim choice.
 | Static IR drop at most 3% per rail | not measured | none | open: needs the routed database |
 | Scan: full, 15 chains on `clk`, one on `pclk` | chains of 631 to 636 flops and 195; shift simulation passes on the placed netlist | `scripts/scan_shift_sim.py` | met at placement |
 | No control output unknown after reset (four-state) | passes | `scripts/xprop_sim.py` | met |
-| Bench, coverage and mutants | 12 runs pass; coverage (90% of lines and branches) and mutants pass | `signoff --only design,bench,coverage,mutants` | met |
+| Bench, coverage and mutants | 12 runs pass; 99.5% of lines and 98.9% of branches; mutants 93.3%, control mutants 95.0% | `signoff --only design,bench,coverage,mutants` | met |
 | Gate-level runs, equivalence, structure, crossings on the clock-tree netlist | pass | `signoff --only gatesim,equiv,rtl,structure,crossings,size` on 7_cts.odb, runs/08 | met on that netlist; the final netlist is not built |
 | Constraints in both modes | lock, sdc, constrained, exceptions pass | `signoff --early` on the placed database | met |
 
