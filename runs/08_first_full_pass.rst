@@ -102,12 +102,15 @@ The first start stopped at once, because this OpenROAD build refuses
 ``-bottom_routing_layer`` on detailed_route (DRT-0509), and the stage now
 sets the layers with set_routing_layers. The second start, on 15 threads,
 took 4 minutes for pin access and 1 for track assignment. Its first pass
-reached 50% after 30 minutes, with 21,334 violations counted at 30%::
+reached 50% after 30 minutes and 80% after 60, and the count of violations
+grew with it::
 
     Completing 30% with 21334 violations.
-    Completing 50% with 21334 violations.
+    Completing 60% with 42263 violations.
+    Completing 80% with 60290 violations.
 
-It was still in that pass when this record was written, so there is no
+It was still in that pass 70 minutes after it started, when this record was
+written, so there is no
 routed database, GDS, DRC, LVS, IR or extracted timing figure from this run.
 At that rate detailed routing of this placement takes well over an hour.
 

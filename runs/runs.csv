@@ -14,4 +14,4 @@ cts_02,08_first_full_pass.rst,d3bb71f,24,clock tree,72330,63942,-0.0716,-4.432,-
 groute_01,08_first_full_pass.rst,d3bb71f,24,global route (0.45/0.35 adjustments; stopped with overflow),72330,63942,,,,,not cleared after 14 iterations,not routed,,,
 groute_02,08_first_full_pass.rst,d3bb71f,24,global route (0.25; stopped with overflow),72330,63942,,,,,1214 after 2 iterations,not routed,,,
 groute_03,08_first_full_pass.rst,d3bb71f,24,global route,72330,63942,-0.1125,-28.28,-0.0831,0.0050,0,not routed,,,
-droute_01,08_first_full_pass.rst,d3bb71f,24,detailed route (first pass at 50%),72330,63942,,,,,0,21334 in the first pass,,,
+droute_01,08_first_full_pass.rst,d3bb71f,24,detailed route (first pass at 80% after 60 minutes),72330,63942,,,,,0,60290 at 80% of the first pass,,,
