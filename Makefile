@@ -117,9 +117,17 @@ early: $(CHECK_DB)
 # Continuous integration
 # The bench groups of signoff, the flow through global placement, the
 # project's floorplan and scan check and signoff's early check on that
-# database.
+# database. The function checks and the flow share no files, so they run
+# side by side.
+.PHONY: ci-function ci-flow
+
 ci:
+	$(MAKE) -j2 ci-function ci-flow
+
+ci-function:
 	signoff run signoff/kauri_sched.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/ci/function
+
+ci-flow:
 	$(MAKE) check early CHECK_DB=$(BUILD)/5_gplace.odb
 
 # Back end and hand-off views

@@ -21,7 +21,7 @@ set_propagated_clock [all_clocks]
 # Abstract
 # The LEF does not depend on the corner and is written with the slow one,
 # before extraction changes the wiring held in memory.
-if {$corner eq [lindex $corners 0]} {
+if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $final_dir/$design.lef
 }
 
