@@ -157,7 +157,9 @@ channel has its own pipeline and its own macros.
    * - M1
      - 1
      - the port arbiter gives the macros to one user; a lookup drives its set
-       index into the tag macro and the four data macros
+       index into the tag macro and the four data macros, and the index is
+       also decoded to one of 256 select lines, registered for the
+       replacement-row read at M2
    * - M2
      - 2
      - tag compare and entry select on the macro outputs, registered beside the
@@ -641,19 +643,19 @@ Size and floorplan
      - Measured at queue depth 24
    * - cells
      - about 50,000
-     - 72,330 after synthesis
+     - 72,054 after synthesis
    * - flops
      - about 9,000 scan flops
-     - 9,734
+     - 10,246
    * - standard-cell area
      - 7,400 um2
-     - 9,975 um2 with scan flops
+     - 10,218 um2 with scan flops
    * - macros (8 fakeram_256x64, 2 fakeram_256x128, 2 fakeregfile_32x46)
      - 8,630 um2
      - 8,631 um2
    * - core at 52% utilization, 1.3:1
      - 200 x 154 um
-     - 215.68 x 165.78 um
+     - 217.08 x 166.86 um
 
 The core is sized by the floorplan script from the synthesized netlist, with
 each flop counted at the area of its scan twin. Most of the cells above the

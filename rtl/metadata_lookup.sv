@@ -96,6 +96,7 @@ module metadata_lookup #(
   logic [2:0]  m2_index;
   logic        m2_write;
   logic [33:7] m2_addr;
+  logic [255:0] m2_set_select;
   logic [9:0]  m2_id;
   logic [2:0]  m2_bursts;
   logic        m2_slot1;
@@ -360,6 +361,23 @@ module metadata_lookup #(
     end
   end
 
+  // one-hot M2 set
+  // The set index comes late from the arbiter, so it is only decoded here and the row select
+  // happens at M2 as an AND-OR. The register follows m2_addr in every cycle, reset included.
+  logic [255:0] m1_set_select;
+
+  always_comb begin
+    for (int set = 0; set < 256; set++)
+      m1_set_select[set] = m1_addr[18:11] == 8'(set);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      m2_set_select <= 256'd1;
+    else
+      m2_set_select <= m1_set_select;
+  end
+
   // M2 tag compare and entry select
   logic [7:0]       m2_set;
   wire  [3:0]       way_valid;
@@ -436,7 +454,12 @@ module metadata_lookup #(
   // replacement row read at M2
   // A lookup takes the row that M3 writes in this cycle from the write bus, because the array updates only at the end
   // of it. Slot 1 reads the array directly, which is safe because no lookup of its set is in M2 or M3.
-  assign set_row  = replacement[m2_set];
+  always_comb begin
+    set_row = '0;
+    for (int set = 0; set < 256; set++)
+      set_row = set_row | (replacement[set] & {7{m2_set_select[set]}});
+  end
+
   assign row_read = (row_write && m3_set == m2_set) ? row_value : set_row;
 
   // victim choice at M2 of slot 1
