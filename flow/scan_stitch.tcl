@@ -70,13 +70,55 @@ proc port_net {name} {
     return [$bterm getNet]
 }
 
+# Order along a chain
+# Flops behind one clock gate follow each other, in the order of the gate's
+# mean height, because every step between two branches of the tree became a
+# hold miss in shift mode (2,180 hold buffers in runs/08). Free-running flops
+# keep their own height.
+proc gate_of {net} {
+    global gate_of_net
+    if {![info exists gate_of_net($net)]} {
+        set gate_of_net($net) ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                set gate_of_net($net) [$net getName]
+            }
+        }
+    }
+    return $gate_of_net($net)
+}
+
+proc chain_order {flops} {
+    array set members {}
+    foreach inst $flops {
+        set key [gate_of [[$inst findITerm CLK] getNet]]
+        if {$key eq ""} {
+            set key [$inst getName]
+        }
+        lappend members($key) $inst
+    }
+    set groups {}
+    foreach key [array names members] {
+        set sum 0
+        foreach inst $members($key) {
+            incr sum [y_of $inst]
+        }
+        lappend groups [list [expr {double($sum) / [llength $members($key)]}] $key]
+    }
+    set ordered {}
+    foreach group [lsort -real -index 0 $groups] {
+        lappend ordered {*}[lsort -command by_y $members([lindex $group 1])]
+    }
+    return $ordered
+}
+
 # Chains
 # The core flops are cut into vertical strips of equal count, one chain
 # each, and every chain runs from the south to the north of its strip.
 proc stitch {index flops} {
     global block
     set previous [port_net "scan_in\[$index\]"]
-    foreach inst [lsort -command by_y $flops] {
+    foreach inst [chain_order $flops] {
         set scan_input [$inst findITerm SI]
         $scan_input disconnect
         $scan_input connect $previous
