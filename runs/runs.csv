@@ -15,3 +15,7 @@ groute_01,08_first_full_pass.rst,d3bb71f,24,global route (0.45/0.35 adjustments;
 groute_02,08_first_full_pass.rst,d3bb71f,24,global route (0.25; stopped with overflow),72330,63942,,,,,1214 after 2 iterations,not routed,,,
 groute_03,08_first_full_pass.rst,d3bb71f,24,global route,72330,63942,-0.1125,-28.28,-0.0831,0.0050,0,not routed,,,
 droute_01,08_first_full_pass.rst,d3bb71f,24,detailed route (first pass at 80% after 60 minutes),72330,63942,,,,,0,60290 at 80% of the first pass,,,
+droute_02,09_detailed_route_density.rst,d3bb71f,24,detailed route (stopped 20 minutes into the second pass),72330,63942,,,,,0,84462 after the first pass,,,
+place_05,09_detailed_route_density.rst,a9c1a09,24,detailed placement,72054,63765,-0.0072,-0.0721,-0.0033,not run,0,not routed,,,
+cts_03,09_detailed_route_density.rst,a9c1a09,24,clock tree,72054,63765,-0.0444,-12.61,-0.0302,-0.0023,not run,not routed,,,
+groute_04,09_detailed_route_density.rst,a9c1a09,24,global route,72054,63765,-0.0539,-13.89,-0.0432,-0.0049,0,not routed,20068,0.55,
