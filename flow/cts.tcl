@@ -31,11 +31,33 @@ dict for {inst iterms} $macro_clock_pins {
 }
 puts "cts: [dict size $macro_clock_pins] macros taken off clk"
 
+# Nets that get a tree
+# A clock gate drives up to gate_fanout flops on its own. The builder gave
+# each of the 512 replacement rows' seven-flop nets three BUFx12f, which
+# packed the lookup region between the macros to over 95% (runs/09).
+set gate_fanout 16
+set tree_nets [list clk pclk]
+set direct_nets 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set gated_net [[$inst findITerm GCLK] getNet]
+    if {[llength [$gated_net getITerms]] - 1 > $gate_fanout} {
+        lappend tree_nets [$gated_net getName]
+    } else {
+        incr direct_nets
+    }
+}
+puts "cts: [llength $tree_nets] clock nets get a tree, $direct_nets gated nets are driven by their gate alone"
+
 # Tree
 # The builder gives the clock gates a tree of their own and balances it
 # against the register tree by their insertion delay. Wires are estimated on
 # M5, where the trunks run. Dummy loads are off, because the builder looks
-# them up in the fast corner's Liberty, where it finds no physical cell.
+# them up in the fast corner's Liberty, where it finds no physical cell. The
+# net list is passed as one string, because the builder does not read a Tcl
+# list whose names hold escaped brackets.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis \
     -root_buf BUFx12f_ASAP7_75t_L \
@@ -44,7 +66,8 @@ clock_tree_synthesis \
     -sink_clustering_size 12 \
     -sink_clustering_max_diameter 20 \
     -dont_use_dummy_load \
-    -repair_clock_nets
+    -repair_clock_nets \
+    -clk_nets [join $tree_nets " "]
 
 # Macros on the register tree
 # Each macro gets a BUFx12f of its own for its 25 fF clock pin, driven by a
