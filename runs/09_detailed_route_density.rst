@@ -189,6 +189,83 @@ three buffers::
 A clock gate can drive seven flops on its own, so these trees only add area
 where the placement is densest.
 
+Third pass: clock gates without trees
+-------------------------------------
+
+``flow/cts.tcl`` now gives a tree only to ``clk``, ``pclk`` and the gated nets
+of more than 16 flops. The 520 smaller gated nets, the 512 replacement rows
+among them, are driven by their clock gate alone::
+
+    cts: 71 clock nets get a tree, 520 gated nets are driven by their gate alone
+
+A tree-only trial with the kit's BUFx4 for the tree and sink buffers
+(``-tree_buf``, ``-sink_clustering_buffer``) was also made. It left the
+seven-flop nets' trees and the density as they were and raised the register
+mean arrival from 372 to 449 ps, so it was dropped. The first trial of the
+net list left ``pclk`` out and so left it unbuffered, which the clock tree
+report flagged (``FAIL tree_built pclk``).
+
+The third pass started from the second pass's detailed placement. Against the
+second pass, after the tree and its repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock tree stage
+     - Second pass
+     - Third pass
+   * - largest bin in the lookup region
+     - 96%
+     - 68%
+   * - endpoints with hold misses before repair
+     - 1,321
+     - 963
+   * - hold buffers
+     - 1,247
+     - 936
+   * - WNS / TNS / loop after repair
+     - -44.4 ps / -12.6 ns / -30.2 ps
+     - -52.9 ps / -18.9 ns / -43.7 ps
+   * - hold after repair
+     - -2.3 ps
+     - +3.2 ps
+   * - register arrival at SS, mean
+     - 372.6 ps
+     - 305.8 ps
+   * - register skew at SS
+     - 117.1 ps
+     - 154.1 ps
+   * - stage time on 14 threads
+     - 41 min
+     - 30 min
+
+The densest bin of the whole die is now 68%. The price is skew, and the loop
+lost 13.5 ps at this stage. In the tree-only trial, the flops that their gate
+drives alone arrived at 258 to 340 ps (mean 289), and the flops behind
+BUFx12f leaves, the larger gated trees among them, at up to 389 ps.
+Global route of the third pass had no overflow either, at 29.9% of the
+tracks against 30.5%. Its timing was much worse than the second pass's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - Second pass
+     - Third pass
+   * - before repair, WNS / TNS
+     - -102.5 ps / -41.5 ns
+     - -123.0 ps / -100.0 ns
+   * - after repair, WNS / TNS / loop
+     - -53.9 ps / -13.9 ns / -43.2 ps
+     - -113.4 ps / -62.5 ns / -75.1 ps
+   * - hold after repair
+     - -4.9 ps
+     - +4.9 ps
+
+The worst paths are the loop's ready flags and the command address again, and
+channel 0's tag macro address (-99.7 ps), a path that was not traced in
+this run.
+
 Checks tried on an unrouted database
 ------------------------------------
 
@@ -209,8 +286,57 @@ one), which have no wire in this database. Whether they remain on routed
 pins, and on the pins that the design leaves unconnected, is still to be
 seen. ``flow/views.tcl`` stopped on an undefined variable, and was fixed.
 
+Detailed route of the third pass
+--------------------------------
+
+The third pass's global-route database went into detailed routing on 15
+threads, to see whether the lower density speeds it up. Elapsed time of the
+first iteration, against the first pass on 12 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share of the first iteration
+     - First pass
+     - Third pass
+   * - 30%
+     - 9.5 min, 21,334 violations
+     - 6.5 min, 18,461 violations
+   * - 50%
+     - 28.4 min
+     - 14.3 min
+   * - 60%
+     - 34.9 min, 42,263 violations
+     - 19.4 min, 37,416 violations
+   * - 70%
+     - 56.5 min
+     - 24.7 min
+   * - 80%
+     - 62.6 min, 60,290 violations
+     - 28.2 min, 53,244 violations
+   * - 90%
+     - 79.7 min
+     - 35.5 min
+
+The lookup rows (60 to 70%) took 5.3 minutes where they had taken 21.5. Part
+of the gain over the whole iteration comes from the three more threads. The
+run was stopped at 90% of its first iteration, 42 minutes in, when the
+session's time ran out, so there is no violation count of a whole iteration
+and no routed database yet.
+
 What was not run
 ----------------
 
 There is still no routed database, GDS of a routed layout, extracted timing,
 power, IR drop, DRC or LVS of the design, and no whole ``signoff run``.
+
+What follows
+------------
+
+- Route the third pass's database to the end, with at least two hours for
+  the detailed route, and run the whole sign-off on it.
+- Win back the timing that the third pass's tree lost. The flops that their
+  gate drives alone now arrive early, so the gates of those nets need a later
+  clock, or the larger gated trees an earlier one.
+- Trace channel 0's tag macro address path, which the one-hot set select and
+  the earlier clock of the register tree have made critical.

@@ -19,3 +19,6 @@ droute_02,09_detailed_route_density.rst,d3bb71f,24,detailed route (stopped 20 mi
 place_05,09_detailed_route_density.rst,a9c1a09,24,detailed placement,72054,63765,-0.0072,-0.0721,-0.0033,not run,0,not routed,,,
 cts_03,09_detailed_route_density.rst,a9c1a09,24,clock tree,72054,63765,-0.0444,-12.61,-0.0302,-0.0023,not run,not routed,,,
 groute_04,09_detailed_route_density.rst,a9c1a09,24,global route,72054,63765,-0.0539,-13.89,-0.0432,-0.0049,0,not routed,20068,0.55,
+cts_04,09_detailed_route_density.rst,a9c1a09 RTL with flow/cts.tcl of a4b76b3,24,clock tree (gated nets of 16 flops or fewer without a tree),72054,63765,-0.0529,-18.92,-0.0437,0.0032,not run,not routed,,,
+groute_05,09_detailed_route_density.rst,a9c1a09 RTL with flow/cts.tcl of a4b76b3,24,global route,72054,63765,-0.1134,-62.48,-0.0751,0.0049,0,not routed,19610,0.54,
+droute_03,09_detailed_route_density.rst,a9c1a09 RTL with flow/cts.tcl of a4b76b3,24,detailed route (stopped at 90% of the first iteration after 35.5 minutes),72054,63765,,,,,0,53244 at 80% of the first iteration,,,

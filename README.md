@@ -10,7 +10,7 @@ at 800 MHz with 12 SRAM macros.
 
 ![Placed layout](doc/layout.png)
 
-The picture shows the placed design of commit d3bb71f (runs/08): the
+The picture shows the placed design of commit a9c1a09 (runs/09): the
 metadata macros in the two north corners, the lookup logic (blue) and miss
 buffer (cyan) between them, and in the south band above the PHY pins the
 two channels' queue fields (orange), ready flags and bank state (red) and the
@@ -23,14 +23,20 @@ layout, because no detailed route has finished.
 The design is **not signed off**. No whole `signoff run` has been made,
 because there is no routed database yet. The first pass (commit d3bb71f)
 reached global route with no overflow (runs/08). Its detailed route ended its
-first pass with 84,462 violations after 1 hour 45 minutes and was stopped in
-the second (runs/09): the lookup logic between the metadata macros had grown
-from about 57% to up to 98% of its area through the clock tree, scan hold
-buffers and repair. A second pass with two changes for that (scan chains
-ordered by clock gate, and the replacement row read through a registered
-one-hot set select) is under way at this commit and is recorded in runs/09.
-The design is one flat level, so the sign-off timing run is also the flat
-timing, and no second timer is used.
+first iteration with 84,462 violations after 1 hour 45 minutes and was stopped
+in the second (runs/09): the lookup logic between the metadata macros had
+grown from about 57% to up to 98% of its area through the clock tree, scan
+hold buffers and repair. The second pass (commit a9c1a09: scan chains ordered
+by clock gate, and the replacement row read through a registered one-hot set
+select) reached global route at WNS -53.9 ps, but the lookup region was still
+at up to 96%, because the tree builder gave each seven-flop clock gate three
+BUFx12f. The third pass (the clock tree of commit a4b76b3, which leaves
+gated nets of 16 flops or fewer to their gate) brought the densest bin to 68%,
+and its detailed route reached half of the first iteration in 14 minutes on 15
+threads, against 28 on 12 in the first pass. Its timing at global route is
+worse (WNS -113.4 ps, TNS -62.5 ns), and register skew grew to 154 ps. Its detailed route was started and stopped at the end of
+the session (runs/09). The design is one flat level, so the sign-off timing
+run is also the flat timing, and no second timer is used.
 
 RTL freeze was declared at commit d3bb71f. One RTL change has been made since,
 with its reason from a report: the write-back enable's -112.5 ps in the
@@ -38,14 +44,14 @@ global-route endpoint report of runs/08 called for the one-hot set select
 (runs/09). It passed the bench with unchanged figures, coverage and mutants.
 
 Figures below come from commit d3bb71f and the runs named beside them, unless
-the row names commit a9c1a09, the second pass.
+the row names commit a9c1a09 (the second pass) or the third pass.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Core clock 800 MHz at SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | WNS -53.9 ps, TNS -13.9 ns in `func` on global-route parasitics at commit a9c1a09 (-112.5 ps, -28.3 ns at d3bb71f) | global route, [runs/09](runs/09_detailed_route_density.rst), [runs/08](runs/08_first_full_pass.rst) | open: the command-selection loop and channel 1's queue burst fields |
-| One-cycle command-selection loop | worst loop slack -43.2 ps after global route at a9c1a09 (-83.1 ps at d3bb71f), -30.2 ps after the tree, -3.3 ps placed | runs/09, runs/08, [runs/loop_slack](runs/loop_slack.rst) | open |
-| Hold 8 ps at SS and FF | -4.9 ps after global route at a9c1a09 (+5.0 ps at d3bb71f), repair margin 5 ps | runs/09, runs/08 | open: no extracted figure yet |
-| Clock skew | 117.1 ps at the registers, insertion 273 to 430 ps at SS, at a9c1a09 (119.4 ps at d3bb71f) | `scripts/clock_tree_report.tcl` on the tree, runs/09, runs/08 | open: the loop budget allows 20 ps |
+| Core clock 800 MHz at SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | WNS -53.9 ps, TNS -13.9 ns in `func` on global-route parasitics at commit a9c1a09; -113.4 ps, -62.5 ns with the third pass's clock tree; -112.5 ps, -28.3 ns at d3bb71f | global route, [runs/09](runs/09_detailed_route_density.rst), [runs/08](runs/08_first_full_pass.rst) | open: the command-selection loop and channel 1's queue burst fields |
+| One-cycle command-selection loop | worst loop slack -43.2 ps after global route at a9c1a09 (-75.1 ps in the third pass, -83.1 ps at d3bb71f), -30.2 ps after the tree, -3.3 ps placed | runs/09, runs/08, [runs/loop_slack](runs/loop_slack.rst) | open |
+| Hold 8 ps at SS and FF | -4.9 ps after global route at a9c1a09, +4.9 ps in the third pass, +5.0 ps at d3bb71f; repair margin 5 ps | runs/09, runs/08 | open: no extracted figure yet |
+| Clock skew | 117.1 ps at the registers, insertion 273 to 430 ps at SS, at a9c1a09; 154.1 ps in the third pass; 119.4 ps at d3bb71f | `scripts/clock_tree_report.tcl` on the tree, runs/09, runs/08 | open: the loop budget allows 20 ps |
 | One column command per channel per cycle (row-hit reads across bank groups) | 1000 permille | `signoff --only bench`, `test=workload` | met |
 | Hit read to first command within 5 cycles | 5 cycles | `signoff --only bench`, `test=latency,write_rate` | met |
 | Writes in one 2 KB page / alternating pages | 1000 / 500 permille | `test=latency,write_rate` | met (rates stated in the specification) |
