@@ -30,11 +30,18 @@ $(BUILD)/8_groute.odb: $(BUILD)/8_groute.hash
 # Detailed route
 droute: $(BUILD)/9_droute.odb
 
+# DROUTE_END_ITERATION bounds the router's iterations for a trial route whose
+# violations go on to sign-off; empty, the route must converge. The router
+# counts its iterations from 0 and stops after the one named, so 1 gives two
+# (runs/10).
+DROUTE_END_ITERATION ?=
+
 $(BUILD)/9_droute.hash: $(BUILD)/8_groute.odb flow/droute.tcl $(FLOW_COMMON) FORCE
-	$(call stamp,$(filter-out FORCE,$^))
+	$(call stamp,$(filter-out FORCE,$^),$(DROUTE_END_ITERATION))
 
 $(BUILD)/9_droute.odb: $(BUILD)/9_droute.hash
 	INPUT_DB=$(BUILD)/8_groute.odb OUTPUT_DB=$@ REPORT_DIR=$(BUILD)/reports \
+	$(if $(DROUTE_END_ITERATION),END_ITERATION=$(DROUTE_END_ITERATION)) \
 	$(STAGE_TIME) $(OPENROAD) flow/droute.tcl 2>&1 | tee $(BUILD)/logs/9_droute.log; test $${PIPESTATUS[0]} -eq 0
 
 # Fill, final database, DEF, netlist and SDC

@@ -14,9 +14,20 @@ if {![grt::have_routes]} {
 # Route
 # Signals stay on M2 to M7. The supply mesh above M7 is fixed wiring.
 set_routing_layers -signal $signal_layers -clock $clock_layers
+# END_ITERATION, when set, bounds the router's iterations: a bounded route is
+# a trial whose violations are passed on to the later stages and to the
+# sign-off's DRC and LVS, which judge them. Unset, the router runs until it
+# converges and any violation that is left stops the stage.
+set end_iteration [expr {[info exists ::env(END_ITERATION)] ? $::env(END_ITERATION) : ""}]
+set bounded [expr {$end_iteration ne ""}]
+set bound {}
+if {$bounded} {
+    lappend bound -droute_end_iter $end_iteration
+}
 detailed_route \
     -output_drc $report_dir/$stage.drc.rpt \
     -drc_report_iter_step 10 \
+    {*}$bound \
     -verbose 1
 
 # Router violations
@@ -38,7 +49,9 @@ puts "droute: the ASAP7 technology LEF defines no antenna rules, so check_antenn
 check_antennas -report_file $report_dir/$stage.antenna.rpt
 
 # A routed database with violations is kept aside for inspection.
-if {$violations > 0} {
+if {$violations > 0 && $bounded} {
+    puts "droute: route bounded at $end_iteration iterations, $violations routing violations passed on"
+} elseif {$violations > 0} {
     write_db [file rootname $::env(OUTPUT_DB)].violations.odb
     error "$violations routing violations left, see $report_dir/$stage.drc.rpt"
 }

@@ -98,6 +98,9 @@ set highest [[$tech findLayer $top_layer] getRoutingLevel]
 set routed 0
 set above {}
 set shapes_above 0
+# One decoder serves every wire. Created and deleted for each net, it crashed
+# the session with a double free on the first routed database.
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     if {[$net getSigType] ni {SIGNAL CLOCK}} {
         continue
@@ -108,7 +111,6 @@ foreach net [$block getNets] {
     }
     incr routed
     set count 0
-    set decoder [odb::dbWireDecoder]
     $decoder begin $wire
     while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
         set layer [$decoder getLayer]
@@ -121,7 +123,6 @@ foreach net [$block getNets] {
             incr count
         }
     }
-    odb::delete_dbWireDecoder $decoder
     if {$count} {
         lappend above [$net getName]
         incr shapes_above $count
