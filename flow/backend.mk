@@ -10,7 +10,7 @@ STAGE_TIME = /usr/bin/time -f '%e s, %M kB' -o $(BUILD)/logs/$(basename $(@F)).t
 # Clock tree
 cts: $(BUILD)/7_cts.odb
 
-$(BUILD)/7_cts.hash: $(BUILD)/6_dplace.odb $(SDC) flow/cts.tcl flow/report_timing.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/7_cts.hash: $(BUILD)/6_dplace.odb $(SDC) flow/cts.tcl flow/clock_balance.tcl flow/report_timing.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(BUILD)/7_cts.odb: $(BUILD)/7_cts.hash

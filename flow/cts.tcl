@@ -154,6 +154,12 @@ dict for {inst iterms} $macro_clock_pins {
     }
 }
 
+# Balance
+# The leaves of clk are brought to one arrival by delay chains, and gated
+# trees that end late move up the free-running tree (flow/clock_balance.tcl).
+source [file join [file dirname [info script]] clock_balance.tcl]
+balance::run $block $dbu $macro_lead
+
 global_connect
 
 # Constraints on the built tree

@@ -45,8 +45,11 @@ write_verilog -remove_cells [list $tap_cell {*}$fillers] $final_dir/$design.v
 
 # Constraints
 # The port budgets are written with the reference registers that they count
-# from on this layout.
+# from on this layout. The SDC picks each one, nearest the mean clock arrival,
+# when it is read, so it is read on the extracted wiring.
 read_libraries SS
+define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]

@@ -44,6 +44,13 @@ if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
     error "global route left overflow, see $congestion_report"
 }
 
+# Port budgets count from the register nearest the mean clock arrival. The
+# SDC picks that register when it is read, so it is read again once the
+# routes' parasitics exist. Read at the start, it picked a register that the
+# route's wires put 49 ps after the mean (runs/10).
+estimate_parasitics -global_routing
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

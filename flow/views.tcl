@@ -32,6 +32,11 @@ define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $final_dir/${design}_$corner.spef
 
+# Port budgets count from the register nearest the mean clock arrival, which
+# the SDC picks when it is read. It is read again on the extracted wiring.
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+
 # Timing model
 write_timing_model -library_name ${design}_$corner -cell_name $design $final_dir/${design}_$corner.lib
 report_worst_slack -max

@@ -22,3 +22,4 @@ groute_04,09_detailed_route_density.rst,a9c1a09,24,global route,72054,63765,-0.0
 cts_04,09_detailed_route_density.rst,a9c1a09 RTL with flow/cts.tcl of a4b76b3,24,clock tree (gated nets of 16 flops or fewer without a tree),72054,63765,-0.0529,-18.92,-0.0437,0.0032,not run,not routed,,,
 groute_05,09_detailed_route_density.rst,a9c1a09 RTL with flow/cts.tcl of a4b76b3,24,global route,72054,63765,-0.1134,-62.48,-0.0751,0.0049,0,not routed,19610,0.54,
 droute_03,09_detailed_route_density.rst,a9c1a09 RTL with flow/cts.tcl of a4b76b3,24,detailed route (stopped at 90% of the first iteration after 35.5 minutes),72054,63765,,,,,0,53244 at 80% of the first iteration,,,
+cts_05,11_clock_balance.rst,a9c1a09 RTL with the flow/cts.tcl and flow/clock_balance.tcl of the commit that adds runs/11,24,clock tree (leaves balanced; started from the tree of cts_04 before repair),72054,63765,-0.0412,-8.537,-0.0319,0.0041,not run,not routed,19726,0.54,
