@@ -23,3 +23,6 @@ cts_04,09_detailed_route_density.rst,a9c1a09 RTL with flow/cts.tcl of a4b76b3,24
 groute_05,09_detailed_route_density.rst,a9c1a09 RTL with flow/cts.tcl of a4b76b3,24,global route,72054,63765,-0.1134,-62.48,-0.0751,0.0049,0,not routed,19610,0.54,
 droute_03,09_detailed_route_density.rst,a9c1a09 RTL with flow/cts.tcl of a4b76b3,24,detailed route (stopped at 90% of the first iteration after 35.5 minutes),72054,63765,,,,,0,53244 at 80% of the first iteration,,,
 cts_05,11_clock_balance.rst,a9c1a09 RTL with the flow/cts.tcl and flow/clock_balance.tcl of the commit that adds runs/11,24,clock tree (leaves balanced; started from the tree of cts_04 before repair),72054,63765,-0.0412,-8.537,-0.0319,0.0041,not run,not routed,19726,0.54,
+droute_04,10_first_signoff.rst,a9c1a09 RTL with flow/cts.tcl of a4b76b3,24,detailed route (stopped in the fourth iteration after 2 h 55 min),72054,63765,,,,,0,31570 after the third iteration,,,
+droute_05,10_first_signoff.rst,0ea6d59,24,detailed route bounded at two iterations,72054,63765,,,,,0,32218 router violations,,,
+signoff_01,10_first_signoff.rst,0ea6d59,24,whole sign-off (SIGNOFF FAIL),72033,63744,-0.1626,-57.25,,-0.0176,0,5570 shorts; 2059 DRC markers in 83 of 414 windows,10852,0.54,0.079

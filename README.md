@@ -8,87 +8,100 @@ cache, queues the request, and issues at most one command a cycle to the PHY
 from a one-cycle command-selection loop. The block is one flat level in ASAP7
 at 800 MHz with 12 SRAM macros.
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
-The picture shows the placed design of commit a9c1a09 (runs/09): the
-metadata macros in the two north corners, the lookup logic (blue) and miss
-buffer (cyan) between them, and in the south band above the PHY pins the
-two channels' queue fields (orange), ready flags and bank state (red) and the
-flattened pick and eligibility logic (grey), with the APB registers and
-parameter crossing (yellow) at the east edge. It is the placement, not a routed
-layout, because no detailed route has finished.
+The picture shows the signal wires of the third pass's GDS, routed with two
+router iterations (runs/10): M2 blue, M3 red, M4 green, M5 amber, M6 purple
+and M7 teal, with the M8/M9 supply mesh left out. The metadata macros fill the
+two north corners, the lookup logic and miss buffer lie between them, and the
+two channels' queues, ready flags, bank state and pick logic fill the south
+band above the PHY pins, with the APB registers and parameter crossing at the
+east edge. `doc/layout.png` is written by `scripts/route_image.py`.
 
 ## Status
 
-The design is **not signed off**. No whole `signoff run` has been made,
-because there is no routed database yet. The first pass (commit d3bb71f)
-reached global route with no overflow (runs/08). Its detailed route ended its
-first iteration with 84,462 violations after 1 hour 45 minutes and was stopped
-in the second (runs/09): the lookup logic between the metadata macros had
-grown from about 57% to up to 98% of its area through the clock tree, scan
-hold buffers and repair. The second pass (commit a9c1a09: scan chains ordered
-by clock gate, and the replacement row read through a registered one-hot set
-select) reached global route at WNS -53.9 ps, but the lookup region was still
-at up to 96%, because the tree builder gave each seven-flop clock gate three
-BUFx12f. The third pass (the clock tree of commit a4b76b3, which leaves
-gated nets of 16 flops or fewer to their gate) brought the densest bin to 68%,
-and its detailed route reached half of the first iteration in 14 minutes on 15
-threads, against 28 on 12 in the first pass. Its timing at global route is
-worse (WNS -113.4 ps, TNS -62.5 ns), and register skew grew to 154 ps. Its detailed route was started and stopped at the end of
-the session (runs/09). The design is one flat level, so the sign-off timing
-run is also the flat timing, and no second timer is used.
+The design is **not signed off**. The first whole `signoff run` (runs/10)
+ended **SIGNOFF FAIL**. It ran on the build of commit 0ea6d59: the RTL of
+commit a9c1a09, the third pass's clock tree (commit a4b76b3), and a detailed
+route bounded at two iterations, because the unbounded route stopped clearing
+violations after its second iteration (about an hour an iteration on 15
+threads). The route left 32,218 violations in the router's count, which the
+sign-off's LVS (1,146 shorts) and DRC see. The design is one flat level, so
+the sign-off timing run is also the flat timing, and no second timer is used.
+
+The whole run's checks, from `signoff/excerpt.md` (generated from its report):
+
+- Passed (22): lock, design, bench, coverage, mutants, gatesim, size, equiv,
+  rtl, structure, crossings, placement, macros, grid, power, ir, corners,
+  parasitics, sdc, constrained, exceptions, goals.
+- Failed (6): slack (setup at SS in `func`, hold at every corner by up to
+  18 ps on `scan_in[5]`, removal in `shift` on `presetn`), clocks (clock slew
+  160 ps at TT against 60 on the registers that a clock gate drives alone),
+  electrical (slew on the reset synchronizers' set pins, 1.44 ns), routing,
+  drc and lvs (the bounded route's violations: 5,570 shorts in the routing
+  check, 1,146 in LVS, 2,059 DRC markers in 83 of 414 windows).
+- Not applicable: frozen, antenna (the kit has no antenna rules), rebuilt,
+  levels, faults, record (21 figures written to `runs/signoff.csv`).
+
+The balancing step of runs/11 (commit 6370a94) is the next pass's clock tree.
+It is judged after the tree's repair only: WNS -41.2 ps, TNS -8.5 ns, loop
+-31.9 ps, against -52.9 ps, -18.9 ns and -43.7 ps for the tree that the
+routed figures above come from.
 
 RTL freeze was declared at commit d3bb71f. One RTL change has been made since,
 with its reason from a report: the write-back enable's -112.5 ps in the
 global-route endpoint report of runs/08 called for the one-hot set select
 (runs/09). It passed the bench with unchanged figures, coverage and mutants.
 
-Figures below come from commit d3bb71f and the runs named beside them, unless
-the row names commit a9c1a09 (the second pass) or the third pass.
+Figures below come from the whole sign-off run of runs/10 on the build of
+commit 0ea6d59, unless the row names another run.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Core clock 800 MHz at SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | WNS -53.9 ps, TNS -13.9 ns in `func` on global-route parasitics at commit a9c1a09; -113.4 ps, -62.5 ns with the third pass's clock tree; -112.5 ps, -28.3 ns at d3bb71f | global route, [runs/09](runs/09_detailed_route_density.rst), [runs/08](runs/08_first_full_pass.rst) | open: the command-selection loop and channel 1's queue burst fields |
-| One-cycle command-selection loop | worst loop slack -43.2 ps after global route at a9c1a09 (-75.1 ps in the third pass, -83.1 ps at d3bb71f), -30.2 ps after the tree, -3.3 ps placed | runs/09, runs/08, [runs/loop_slack](runs/loop_slack.rst) | open |
-| Hold 8 ps at SS and FF | -4.9 ps after global route at a9c1a09, +4.9 ps in the third pass, +5.0 ps at d3bb71f; repair margin 5 ps | runs/09, runs/08 | open: no extracted figure yet |
-| Clock skew | 117.1 ps at the registers, insertion 273 to 430 ps at SS, at a9c1a09; 154.1 ps in the third pass; 119.4 ps at d3bb71f | `scripts/clock_tree_report.tcl` on the tree, runs/09, runs/08 | open: the loop budget allows 20 ps |
-| One column command per channel per cycle (row-hit reads across bank groups) | 1000 permille | `signoff --only bench`, `test=workload` | met |
-| Hit read to first command within 5 cycles | 5 cycles | `signoff --only bench`, `test=latency,write_rate` | met |
-| Writes in one 2 KB page / alternating pages | 1000 / 500 permille | `test=latency,write_rate` | met (rates stated in the specification) |
-| Outline about 1.3:1 at 52% starting utilization | 215.68 x 165.78 um (1.301), 53.3% placed | `make check` on the placed database | met |
-| SLVT at most 32% of cells | 3.2% placed | `scripts/vt_share.tcl` | met at placement |
-| Signal routing on M1 to M7 | flow routes M2 to M7; global route with no overflow; detailed route stopped with 84,462 violations after its first pass | `make check`, runs/08, runs/09 | open: no routed database |
-| About 50,000 cells, `QUEUE_DEPTH` 24 to 48 | 72,054 cells (63,765 logic, 10,246 flops) at depth 24 at this commit; 72,330 at d3bb71f | synthesis, runs/09 | open: 44% above the estimate, inside the 100,000 limit |
-| Static IR drop at most 3% per rail | not measured | none | open: needs the routed database |
-| Scan: full, 15 chains on `clk`, one on `pclk` | chains of 631 to 636 flops and 195; shift simulation passes on the placed netlist | `scripts/scan_shift_sim.py` | met at placement |
-| No control output unknown after reset (four-state) | passes | `scripts/xprop_sim.py` | met |
-| Bench, coverage and mutants | 12 runs pass; 99.5% of lines and 98.9% of branches; mutants 93.3%, control mutants 95.0% (d3bb71f). On this commit's RTL: bench, coverage and mutants pass with the same survivors | `signoff --only design,bench,coverage,mutants` | met |
-| Gate-level runs, equivalence, structure, crossings on the clock-tree netlist | pass | `signoff --only gatesim,equiv,rtl,structure,crossings,size` on 7_cts.odb, runs/08 | met on that netlist; the final netlist is not built |
-| Constraints in both modes | lock, sdc, constrained, exceptions pass | `signoff --early` on the placed database | met |
+| Core clock 800 MHz at SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | `func` setup WNS -162.6 ps at SS (1,629 endpoints, TNS -57.25 ns), +48.7 ps at TT, +100.5 ps at FF; `shift` setup +1,007 ps at SS | sign-off, runs/10 | open |
+| One-cycle command-selection loop | worst path at SS `channel0.queue.entry_bank[34]` to `channel0.entry_other_ready[18]`, -162.6 ps; -31.9 ps after the balanced tree's repair (runs/11) | sign-off, runs/10 | open |
+| Hold 8 ps at SS and FF (uncertainty in the SDC) | -17.6 ps at SS, -8.5 ps at FF in `func`, 8 endpoints on `scan_in[5]`; `shift` removal -32.7 ps on `presetn` | sign-off, runs/10 | open |
+| Clock skew | 113.5 ps (sign-off `clock_skew_ns`), 154.1 ps at the registers by `scripts/clock_tree_report.tcl`; register arrivals 321 to 378 ps after the balance of runs/11 | sign-off, runs/10, runs/11 | open: the loop budget allows 20 ps |
+| Clock slew | 160.5 ps at TT on 3,335 of 10,246 clock pins, limit 60 ps | sign-off `clocks` | open: gate-driven nets |
+| Static IR drop at most 3% per rail | VDD 2.91% (18.4 mV), VSS 2.47% (15.5 mV), fed at the M9 pins | sign-off `ir` | met |
+| Power on the sustained workload at SS | 62.4 mW, of it 51.0 mW in the macros at the specification's macro powers | sign-off `power` | reported |
+| One column command per channel per cycle (row-hit reads across bank groups) | 1000 permille | sign-off `bench` | met |
+| Hit read to first command within 5 cycles | 5 cycles | sign-off `bench` | met |
+| Writes in one 2 KB page / alternating pages | 1000 / 500 permille | sign-off `bench` | met (rates stated in the specification) |
+| Outline about 1.3:1 at 52% starting utilization | die 221.40 x 171.18 um (1.293), 52.4% at the start, 54.1% final | `make targets`, sign-off `placement` | met |
+| SLVT at most 32% of cells | 7.9% of 75,620 cells | `make targets` | met |
+| Signal routing on M1 to M7 | 76,508 routed nets, none above M7; bounded route with 32,218 router violations left | `make targets`, runs/10 | open: no clean route |
+| About 50,000 cells, `QUEUE_DEPTH` 24 to 48 | 72,033 cells (63,744 logic, 10,246 flops) at depth 24 | sign-off `size` | open: 44% above the estimate, inside the 100,000 limit |
+| Scan: full, 15 chains on `clk`, one on `pclk` | shift simulation through every chain passes on the final netlist | `make scan-sim`, runs/10 | met |
+| No control output unknown after reset (four-state) | passes | `make xprop-sim` | met |
+| Bench, coverage and mutants | 99.47% of lines, 98.86% of branches; mutants 93.3%, control mutants 95.0% | sign-off | met |
+| Gate-level runs, equivalence, structure, crossings on the final netlist | pass | sign-off | met |
+| DRC and LVS | 2,059 DRC markers in 83 of 414 windows; 1,146 shorts, no opens | sign-off `drc`, `lvs` | open: bounded route |
 
 Closed so far: the specification, interface, review table (R1 to R17),
-protocol models, reference model, full-size RTL, testbench, the flow through
-global route, the finishing, GDS and view stages (run on an unrouted database
-only), and the project's own checks. Open: a detailed route that finishes,
-the routed GDS, the whole sign-off run (timing with extracted parasitics in
-both modes, power, IR drop, DRC, LVS, gate-level simulation and equivalence on
-the final netlist), the hand-off views of a routed layout and the ECO revision.
+protocol models, reference model, full-size RTL, testbench, the flow to a
+routed GDS and the hand-off views, the first whole sign-off run in both modes,
+and the project's own checks. Open: a detailed route that converges, setup
+timing (the command-selection loop above all), clock skew, the reset and scan
+port paths that miss hold and removal, the reset net's slew, and the ECO
+revision.
 
 Known weaknesses:
+- The detailed route does not converge: its second and third iterations
+  left 32,218 and 31,570 violations, mostly end-of-line keep-outs and shorts
+  on M2 to M4 (runs/10). Neither the global route's 0.15 layer adjustment nor
+  the lookup region's density has been tried as the cause.
 - The clock gates' clock pins arrive 50 to 150 ps before the registers that
-  drive their enables (runs/07), which the write-back gate still misses by.
+  drive their enables (runs/07).
 - Global routing after the tree overflowed in the south-east corner, where
   channel 1's queue meets the PHY and APB pins, until the layer adjustment
   came down to 0.15 (runs/08).
-- Detailed routing of the first pass did not converge in the time given
-  (runs/09). Its slowest rows were the lookup logic between the metadata
-  macros, packed to up to 98% after the tree and repair.
-- With the one-hot set select, the lookup macros' address pins have about
-  61 ps less slack at synthesis, and about 200 lookup endpoints of channel 1
-  lie within 20 ps of failing after placement with ideal clocks (runs/09).
-- The SRAMs' 24 nm pins broke M4.W.5 and M4.S.2 in the GDS of the unrouted
-  database (runs/09). Whether routed and unconnected pins do too is not known
-  yet.
+- The tree and global-route stages read the SDC before any parasitics, so
+  their port budgets counted from a register 49 ps after the mean arrival
+  (runs/11). The sign-off reads it on the extracted wiring; the flow's fix is
+  in commit 6370a94.
+- `scripts/clock_tree_report.tcl` reads the final database without its
+  routed parasitics, so its skew is the tree stage's estimate.
 - Mutant survivors: a stuck-at-0 on a high tag bit (tag bits that
   ``A[33:29]`` feed are always zero under the port rule), a stuck reset in
   the queue-empty logic, and ``data_enable`` stuck at 1, which is believed
@@ -106,12 +119,8 @@ Known weaknesses:
 lock,design,bench,coverage,mutants` and, side by side with it, the flow
 through global placement, the floorplan and scan check and `signoff --early`
 on the placed database. Coverage is part of CI from the RTL freeze on. The
-last landing's CI took 1,904 s (about 32 minutes) with the two parts one after
-the other, over the 20-minute aim. For this commit the function part passed
-on a scratch copy of the RTL (`--only design,bench` and `--only
-coverage,mutants`), and the flow part ran as the start of the second pass
-(runs/09). The README's test command was not run as a whole on a clean clone
-for this commit.
+last landing's CI, the first with the two parts side by side, took 1,414 s
+(about 24 minutes), over the 20-minute aim.
 
 ## Layout of the repository
 
@@ -124,8 +133,8 @@ for this commit.
 | `sim/` | simulation models of the SRAM macros and of the kit cells that the RTL instantiates |
 | `constraints/` | SDC for the functional and scan-shift modes |
 | `flow/` | Tcl flow over Yosys and OpenROAD, one file per stage |
-| `scripts/` | the project's own checks (floorplan and scan targets, Vt share, scan shift simulation, four-state simulation, clock tree, targets), the GDS stream and a placement density map |
-| `signoff/` | sign-off configuration and the locked limits |
+| `scripts/` | the project's own checks (floorplan and scan targets, Vt share, scan shift simulation, four-state simulation, clock tree, targets), the GDS stream, a placement density map, the routing picture and the sign-off excerpt |
+| `signoff/` | sign-off configuration, the locked limits, the pending list and the excerpt of the last whole run (`excerpt.md`) |
 | `doc/` | specification, interface, integration notes, protocol models, design review |
 | `runs/` | table of flow runs and records of the runs that decided something |
 
@@ -146,7 +155,7 @@ is installed, and `signoff`, the sign-off command. Only `SIGNOFF PASS` from
 | `make cts groute droute finish` | clock tree, global route, detailed route, fill and the final database, DEF, netlist and SDC |
 | `make gds views` | hand-off views: GDS, and for each corner (SS, FF, TT) Liberty and SPEF, with the LEF abstract |
 | `make own-checks` | the project's own checks: scan shift through every chain, four-state RTL run, clock tree report, outline, utilization, Vt share and routing layers |
-| `make signoff` | rebuilds to GDS and the views, then runs the whole `signoff run` and the own checks; outside CI, hours |
+| `make signoff` | rebuilds to GDS and the views, then runs the whole `signoff run` and the own checks; outside CI, hours. With `DROUTE_END_ITERATION=1`, as in runs/10, the detailed route stops after two iterations and passes its violations on |
 | `make model` | the Murphi protocol models (outside CI, about seven minutes) |
 | `make clean` | removes `build/flow` |
 
