@@ -152,5 +152,6 @@ finishing and the views read it after extraction, so the SDC and timing
 models that are handed off count from the routed clock. Finishing and the
 fast-corner view were run with these changes on the routed database of
 runs/10 and ended without error; the global route of the balanced tree with
-the change is in progress at this commit (groute_06 in runs/runs.csv when it
-ends).
+the change was started on 2 threads and had not ended at this commit; its
+first reading after the route, before repair, was WNS -88.4 ps and TNS
+-30.5 ns.
