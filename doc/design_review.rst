@@ -162,8 +162,11 @@ Runs that do not exist yet are marked "to be named".
        A2 replays right after A1, and a lookup of a line that still has a
        replay entry is written behind it in the miss buffer.
      - pipeline: "read did not return the latest older write"
-     - bench ``test=set_interlock,replay_order`` (24 placements of A3, the
-       scoreboard's line order and burst count)
+     - bench ``test=set_interlock,replay_order``: 24 placements of A3, then
+       11 release distances with B1 held by the install of page R in Q's set
+       while a queue credit returns, so that A3 reaches M3 while A2 waits to
+       replay. The run fails unless that cycle is reached, and checks the
+       scoreboard's line order and burst count
    * - R14
      - Lines 0x0_0000_0000 and 0x0_2000_0000 of one channel have different
        metadata but the same bank, row and column, so the second write

@@ -2116,8 +2116,9 @@ module kauri_sched_tb;
   // back by the memory. In the second, three more reads of P join its fill
   // between B1 and A2, so that Q is installed while P's replays are still
   // going, and C1 misses on page R of Q's set, whose fill follows Q's at
-  // once. The set interlock then holds B1's replay, replays go oldest first,
-  // so A2 waits behind B1 while A3 may enter from the intake.
+  // once. B1 still replays in the cycle after Q's install, before R's fill
+  // can be taken, so neither variant brings A3 to M3 while A2 waits to
+  // replay. replay_meeting does.
   task automatic test_replay_order();
     logic [22:0] page_p;
     logic [22:0] page_q;
@@ -2203,6 +2204,183 @@ module kauri_sched_tb;
           fail($sformatf("A3 returned %0d bursts, A2 wrote %0d", completed_bursts[0][id_a3], written));
         end
       end
+    end
+    replay_meeting();
+  endtask
+
+  // Lookup meeting a replay
+  // A new lookup whose line has older requests of its channel waiting only
+  // to replay must be written behind them in the miss buffer. The ports look
+  // the same whether a case reaches that cycle or not, so the bench counts it
+  // on the reference model's M3 register and miss buffer, which the port
+  // comparison keeps in step with the design.
+  int unsigned replay_meetings = 0;
+  logic [9:0]  meeting_id = '0;
+  logic [7:0]  meeting_replays = '0;
+  logic [9:0]  meeting_replay_id [8];
+
+  always @(posedge clk) begin
+    logic       waiting;
+    logic [7:0] replays;
+    waiting = 1'b0;
+    replays = '0;
+    if (rst_n && model.compare_stage[0].lookup.valid && !model.compare_stage[0].lookup.replay) begin
+      for (int entry = 0; entry < 8; entry++) begin
+        if (model.miss[entry].valid && !model.miss[entry].channel
+            && model.miss[entry].request.addr[33:11] == model.compare_stage[0].lookup.request.addr[33:11]) begin
+          if (model.miss[entry].state == model.MISS_REPLAY) begin
+            replays[entry] = 1'b1;
+          end else begin
+            waiting = 1'b1;
+          end
+        end
+      end
+      if (!waiting && replays != '0) begin
+        replay_meetings++;
+        meeting_id = model.compare_stage[0].lookup.request.id;
+        meeting_replays = replays;
+        for (int entry = 0; entry < 8; entry++) begin
+          meeting_replay_id[entry] = model.miss[entry].request.id;
+        end
+        $display("%0d ch0 new lookup id %0d at M3 meets miss-buffer entries %b of its line waiting to replay",
+                 cycle, meeting_id, replays);
+      end
+    end
+  end
+
+  function automatic logic meeting_of(logic [9:0] lookup_id, logic [9:0] replay_id);
+    if (meeting_id != lookup_id) begin
+      return 1'b0;
+    end
+    for (int entry = 0; entry < 8; entry++) begin
+      if (meeting_replays[entry] && meeting_replay_id[entry] == replay_id) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // R13 at its own cycle. Replays go ahead of the intake, so A3 can reach M3
+  // while A2 still waits to replay only if an older replay of another set
+  // (B1) is held by an install of its set (C1's page R) and a queue credit
+  // comes back inside that install. Channel 0's queue is filled to 23
+  // entries behind a blocked PHY, so A1's replay takes the last credit and
+  // A2 and then B1 wait for one. R's fill then follows the PHY's release at
+  // a swept distance.
+  task automatic replay_meeting();
+    logic [22:0] hit_pages [3];
+    logic [22:0] page_p;
+    logic [22:0] page_q;
+    logic [22:0] page_r;
+    logic [33:0] line_a1;
+    logic [33:0] line_five;
+    logic [2:0]  written;
+    logic [9:0]  id_a2;
+    logic [9:0]  id_a3;
+    int unsigned answered;
+    int unsigned earlier;
+    int          waited;
+    int          reached;
+
+    begin_phase("replay order, A3 at M3 while A2 waits to replay, channel 0");
+    memory.latency = 4;
+    memory.latency_spread = 0;
+    memory.ready_permille = 1000;
+    memory.ready_low = 1'b0;
+    set_gap(0);
+    set_blocked(BLOCKED_LOW);
+    for (int index = 0; index < 3; index++) begin
+      hit_pages[index] = make_page(5'd0, 14'h5e0 + 14'(index), 2'(index), 2'd0);
+      warm(0, hit_pages[index]);
+    end
+    drain();
+
+    reached = 0;
+    for (int distance = 0; distance <= 10; distance++) begin
+      page_p = make_page(5'd0, 14'h3c4 + 14'(16 * distance), 2'd1, 2'd3);
+      page_q = make_page(5'd0, 14'h4d9 + 14'(16 * distance), 2'd2, 2'd1);
+      page_r = make_page(5'd0, 14'hcd9 + 14'(16 * distance), 2'd2, 2'd1);
+      line_five = line_address(page_p, 4'd5);
+      do begin
+        line_a1 = line_address(page_p, column_with(0, page_p, 1, 4));
+      end while (line_a1 == line_five);
+      written = 3'(1 + (known_bursts(0, line_five) + draw() % 3) % 4);
+
+      clear_records();
+      recording = 1'b1;
+      blocked_mode[0] = BLOCKED_HIGH;
+      memory.hold_line = {1'b0, page_p};
+      memory.hold_valid = 1'b1;
+      send(0, read_of(line_a1));
+      send(0, read_of(line_address(page_q, 4'(draw()))));
+      send(0, write_of(line_five, written));
+      send(0, read_of(line_address(page_r, 4'(draw()))));
+      for (int count = 0; count < QUEUE_DEPTH - 1; count++) begin
+        send(0, read_of(stored_line(0, hit_pages[count % 3])));
+      end
+      while (queued(0) != 0) begin
+        @(posedge clk);
+      end
+      repeat (20) @(posedge clk);
+
+      // P's fill, so that A1's replay takes the last queue credit
+      answered = memory.answered;
+      memory.hold_line = {1'b0, page_q};
+      waited = 0;
+      while (memory.answered == answered) begin
+        @(posedge clk);
+        if (++waited > 500) begin
+          fail("the fill of page P was never answered");
+        end
+      end
+      repeat (12) @(posedge clk);
+      send(0, read_of(line_five));
+
+      // Q's fill, so that B1 becomes the oldest replay
+      answered = memory.answered;
+      memory.hold_line = {1'b0, page_r};
+      waited = 0;
+      while (memory.answered == answered) begin
+        @(posedge clk);
+        if (++waited > 500) begin
+          fail("the fill of page Q was never answered");
+        end
+      end
+      repeat (12) @(posedge clk);
+
+      // The PHY's release, then R's fill
+      earlier = replay_meetings;
+      blocked_mode[0] = BLOCKED_LOW;
+      repeat (distance) @(posedge clk);
+      memory.hold_valid = 1'b0;
+      settle(0);
+      recording = 1'b0;
+
+      if (accepted_ids[0].size() != QUEUE_DEPTH + 4) begin
+        fail($sformatf("%0d requests taken on channel 0, %0d expected", accepted_ids[0].size(), QUEUE_DEPTH + 4));
+      end
+      id_a2 = accepted_ids[0][2];
+      id_a3 = accepted_ids[0][QUEUE_DEPTH + 3];
+      if (!last_column_at[0].exists(id_a2) || !first_column_at[0].exists(id_a3)) begin
+        fail($sformatf("A2 (id %0d) or A3 (id %0d) issued no column command", id_a2, id_a3));
+      end
+      if (replay_meetings != earlier && meeting_of(id_a3, id_a2)) begin
+        reached++;
+      end
+      $display("R's fill %0d cycles after the PHY's release: A3 %s A2's replay at M3, A2 WR %0d, A3 RD %0d, %0d bursts",
+               distance, (replay_meetings != earlier && meeting_of(id_a3, id_a2)) ? "meets" : "misses",
+               last_column_at[0][id_a2], first_column_at[0][id_a3], completed_bursts[0][id_a3]);
+      if (first_column_at[0][id_a3] <= last_column_at[0][id_a2]) begin
+        fail($sformatf("A3's RD in cycle %0d is not after A2's WR in cycle %0d", first_column_at[0][id_a3],
+                       last_column_at[0][id_a2]));
+      end
+      if (completed_bursts[0][id_a3] != written) begin
+        fail($sformatf("A3 returned %0d bursts, A2 wrote %0d", completed_bursts[0][id_a3], written));
+      end
+    end
+    $display("A3 met A2's replay at M3 after %0d of the 11 release distances", reached);
+    if (reached == 0) begin
+      fail("no placement of A3 reached M3 while A2 waited to replay");
     end
   endtask
 
