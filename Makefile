@@ -118,17 +118,31 @@ early: $(CHECK_DB)
 # The bench groups of signoff, the flow through global placement, the
 # project's floorplan and scan check and signoff's early check on that
 # database. The function checks and the flow share no files, so they run
-# side by side.
+# side by side on two cores each of the four-core CI machine. Sharing all
+# four could let a bench or mutant run wait on placement threads and end on
+# its time-out. The function checks end well before global placement does,
+# so the early check runs after both parts, on all four cores. It is left
+# out only when placement wrote no database, and the flow has then failed.
+CI_CORES ?= 4
+CI_FUNCTION_CORES ?= 2
+CI_FLOW_THREADS ?= 2
+
 .PHONY: ci-function ci-flow
 
 ci:
-	$(MAKE) -j2 ci-function ci-flow
+	status=0; \
+	$(MAKE) -j2 ci-function ci-flow || status=1; \
+	if [ -f $(BUILD)/5_gplace.odb ]; then \
+	    TIMEFORMAT='early check: %0R s'; \
+	    time $(MAKE) early CHECK_DB=$(BUILD)/5_gplace.odb THREADS=$(CI_CORES) || status=1; \
+	fi; \
+	exit $$status
 
 ci-function:
-	signoff run signoff/kauri_sched.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/ci/function
+	TIMEFORMAT='function part: %0R s'; time signoff run signoff/kauri_sched.toml -j $(CI_FUNCTION_CORES) --only lock,design,bench,coverage,mutants --out build/ci/function
 
 ci-flow:
-	$(MAKE) check early CHECK_DB=$(BUILD)/5_gplace.odb
+	TIMEFORMAT='flow through placement: %0R s'; time $(MAKE) check CHECK_DB=$(BUILD)/5_gplace.odb THREADS=$(CI_FLOW_THREADS)
 
 # Back end and hand-off views
 include flow/backend.mk

@@ -75,8 +75,9 @@ load_ff = 10
 
 # Power and IR drop
 # The specification states its targets at SS, so power is taken there. The
-# macros' Liberty has no power, so each instance adds the specification's
-# figure. The supplies are fed at the block pins on M9.
+# kit's macro Liberty has clock energy and leakage of its own, and macro_mw
+# adds the specification's figure to each instance on top of it, so power and
+# the drop are judged at the sum. The supplies are fed at the block pins on M9.
 [power]
 mode = "func"
 corner = "SS"
