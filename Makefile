@@ -146,6 +146,10 @@ ci-flow:
 
 # Back end and hand-off views
 include flow/backend.mk
+
+# ECO revision sources and the project's own proofs
+include eco/eco.mk
+include verify.mk
 include flow/checks.mk
 
 # Whole sign-off, outside CI

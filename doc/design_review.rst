@@ -147,9 +147,11 @@ Runs that do not exist yet are marked "to be named".
        other's, about 170 ps more in the pick loop.
      - minor
      - The ECO's cross-channel inputs come from flops, and at a combined count
-       of three only the channel that holds priority may activate.
+       of three only the channel that holds priority may activate (ECO
+       revision section of the specification).
      - none
-     - flow run to be named (sign-off timing of the ECO revision)
+     - ECO bench ``test=eco_window`` (priority at the last place); the ECO
+       revision's sign-off timing run is still to be made
    * - R13
      - Channel 0 takes A1 (read of page P, miss), B1 (read of page Q, miss) and
        A2 (write of P line 5, joins P's fill). P's fill comes back and A1
@@ -207,8 +209,11 @@ Runs that do not exist yet are marked "to be named".
        candidate, and channel 0's registered view of the other count does not
        yet hold that ACT, so it issues a fifth in t+1.
      - serious
-     - Each channel will export a registered flag that it may activate in the
+     - Each channel exports a registered flag that it may activate in the
        current cycle, which the other channel counts as an issued ACT in ECO
-       mode. The ECO revision is not built yet.
+       mode (ECO revision section of the specification).
      - none
-     - to be named (the ECO revision's bench, with this case in its test plan)
+     - ECO bench ``test=eco_window``: channel 0's third request swept from
+       offset 5 to 14 after ACTs at T, T+4 and T+9, each checked against the
+       cycles the rule gives, with the activate window monitor on both PHY
+       ports

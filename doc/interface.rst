@@ -290,14 +290,50 @@ where the table says that the order is free.
      - the queue's completion goes first; the cleared one waits in its FIFO
    * - the two channels
      - independent, except for the shared miss buffer, fill port and fill
-       response register
+       response register, and in the ECO revision with ``CONTROL`` bit 8 set
+       the four-activate window (rows below, rule and terms in
+       *Kauri-SCHED specification*, Shared window)
+   * - ECO revision, bit 8 set: ACTs of both channels in any ``t_faw``
+       consecutive cycles
+     - at most four
+   * - ECO revision, bit 8 set: three ACTs in the window and both channels
+       wanting the fourth
+     - the channel that holds priority issues it; priority passes to the
+       other channel at the end of the cycle in which that ACT is on the
+       holder's PHY port, and the other channel issues its ACT once its
+       combined count is back at 3
+   * - ECO revision, bit 8 set: three ACTs in the window, channel 1 alone
+       wanting the fourth and issuing it in cycle t, channel 0 gaining an ACT
+       candidate in cycle t
+     - channel 0 counts channel 1's may-activate flag of cycle t as an ACT,
+       issues no ACT in cycle t + 1 and waits until the oldest of the four
+       leaves its combined count; no fifth ACT
+   * - ECO revision, bit 8 set: both channels wanting ACTs over successive
+       windows
+     - at most four ACTs in every window; priority passes after every ACT of
+       its holder while the other channel wants one, so the two channels take
+       the last place in turn
+   * - ECO revision, bit 8 set: ACTs of both channels in one cycle
+     - both issue when each combined count is at most 2, or when one channel
+       holds priority at 3 and the other is at most 2; otherwise at most the
+       priority holder issues
+   * - ECO revision, bit 8 set: a core reset alone
+     - priority returns to channel 0 and both flags to 0; every window slot
+       starts at 63, so neither channel issues an ACT until its slots have
+       counted down; ``CONTROL`` keeps the bit, and the bundle copy that the
+       core waits for before ``l2_reqN_ready`` rises carries it
+   * - ECO revision, bit 8 set: an APB reset alone
+     - ``CONTROL`` returns to 0x0000_0003 and the core leaves the shared
+       window at the next handshake, together with the timing fields; the
+       order of ACTs in the cycles around that handshake is free
 
 Registers
 ---------
 
 Registers are 32 bits wide on ``pclk``. Unused bits read as 0. Every write
 takes effect in the core within 8 cycles of ``pclk`` after its transfer ends.
-Change the timing fields only while both channels are disabled and idle.
+Change the timing fields and the mode bit only while both channels are
+disabled and idle.
 
 .. list-table::
    :header-rows: 1
@@ -311,8 +347,9 @@ Change the timing fields only while both channels are disabled and idle.
      - ``CONTROL``
      - RW
      - 0x0000_0003
-     - bit 0 channel 0 enable, bit 1 channel 1 enable, bit 8 reserved mode bit
-       (no function in the base revision)
+     - bit 0 channel 0 enable, bit 1 channel 1 enable, bit 8 mode bit: in the
+       ECO revision 1 applies the four-activate window across both channels;
+       no function in the base revision
    * - 0x04
      - ``STATUS``
      - RO

@@ -621,16 +621,153 @@ base revision prepares for it in these ways.
 - Spare gates are placed near the centre line and the APB registers after
   global placement.
 
-The ECO must also account for an ACT that the other channel issues in the same
-cycle. Eligibility for cycle ``t + 1`` is computed in cycle ``t`` from the other
-channel's registered count, which does not yet include an ACT that the other
-channel issues in cycle ``t``. Each channel will therefore export a registered
-flag saying that it may issue an ACT in the current cycle, and in ECO mode the
-other channel counts that flag as one ACT already issued. Otherwise two
-channels with three ACTs in the shared window could issue a fourth and a fifth
-in consecutive cycles. The ECO's test plan holds that case: three ACTs in the
-window, channel 1 alone wanting the fourth, and channel 0 gaining a candidate
-in the cycle of its issue.
+The rule that the ECO revision applies, and the registered may-activate flag
+that it needs, are described in the next section.
+
+ECO revision
+------------
+
+The second-source GDDR6 part applies the four-activate window to the device as
+a whole, so the two channels together may issue at most four ACTs in any
+``t_faw`` consecutive cycles. The ECO revision ``kauri_sched_eco`` adds this
+rule behind bit 8 of ``CONTROL``, the mode bit. With the bit clear it issues
+exactly the commands of the base revision. With the bit set only the
+eligibility of ACTs changes, and every other rule stays as above.
+
+Mode bit
+~~~~~~~~
+
+The mode bit resets to 0 and reaches the core in the parameter bundle like
+every other field. Software must set or clear it only while both channels are
+disabled and idle (``STATUS``), as for the timing fields, because the order of
+ACTs in the cycles around a change is not specified. The bit has no function
+in the base revision.
+
+Shared window
+~~~~~~~~~~~~~
+
+Each channel keeps its own four window slots as in the base revision, so it
+knows exactly which of its own ACTs are still in the window. What it cannot
+know in time is an ACT that the other channel picks in the same cycle, because
+that would put the other channel's pick into its own one-cycle loop, about
+170 ps more across the centre line. A channel therefore judges the other one
+from the other's flops as they stood in the previous cycle: the count of its
+busy window slots and its may-activate flag.
+
+For channel N in cycle ``t``, with M the other channel:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Value in cycle ``t``
+   * - own count ``own_N(t)``
+     - busy window slots of channel N, which are its ACTs issued in cycles
+       ``t - t_faw + 1`` to ``t - 1`` (all four after a core reset, until the
+       starting value has counted down)
+   * - may-activate flag ``may_N(t)``
+     - 1 when no refresh holds the queue of channel N in cycle ``t``
+       (``refresh_request`` was low in cycle ``t - 2``) and some bank of the
+       channel is closed, has a valid queue entry, has its activate timer and
+       both activate-to-activate timers clear, and passes the window rule
+       below for channel N
+   * - combined count ``C_N(t)``
+     - ``own_N(t) + own_M(t - 1) + may_M(t - 1)``
+   * - wants an ACT ``want_N(t)``
+     - 1 when channel N holds a valid queue entry on a closed bank and
+       ``refresh_request`` was low in cycle ``t - 1``
+
+With the mode bit set, the base condition "the four-activate window is clear"
+of an ACT in cycle ``t`` becomes: ``C_N(t)`` is at most 2, or ``C_N(t)`` is 3 and
+channel N holds priority in cycle ``t``. The flag is worked out one cycle
+ahead like the ready flags and is 1 in every cycle in which the channel issues
+an ACT. It does not look at predecessors, at the overdue rule or at whether a
+column command wins the pick, so it can also be 1 in a cycle without an ACT.
+
+Priority sits in one flop at the centre line. It names channel 0 after a core
+reset. At the end of a cycle ``t`` in which the mode bit is set and the channel
+without priority wants an ACT, priority passes to that channel if the PHY port
+of the channel holding it carries an ACT in cycle ``t`` (issued in ``t - 1``), or
+if the holder does not want an ACT. Priority does not move while the bit is
+clear, so it names channel 0 when the bit is first set after a core reset.
+
+While both channels want ACTs, priority passes after every ACT of its holder,
+so two channels that keep competing for the last place take it in turn. A
+channel that alone wants ACTs takes priority one cycle after the other
+channel stops wanting, and then can use all four places.
+
+The combined count never counts fewer ACTs than the two channels issued in
+cycles ``t - t_faw + 1`` to ``t - 1``. The other channel's ACTs up to ``t - 2``
+are in its count of cycle ``t - 1``, and its ACT of cycle ``t - 1`` is covered by
+its flag of that cycle. A single ACT at a combined count of at most 3 therefore
+makes at most four in the window. Two ACTs in one cycle need one channel at 2
+or less, because only one channel holds priority, so they also make at most
+four.
+
+The rule is conservative in two ways. An ACT of the other channel holds a place
+in a channel's combined count for ``t_faw`` cycles after the cycle in which it
+issues, one cycle longer than the device needs. A flag without an ACT holds a
+place for every cycle that it lasts, for example while column commands win the
+other channel's pick or that channel is overdue.
+
+For example, with ``t_faw`` 16, channel 0 issues ACTs in cycles 100 and 104 and
+channel 1 in cycle 102, so three ACTs are in the window from cycle 105 on.
+Channel 1 holds priority and issues the fourth in cycle 110, and in the same
+cycle a request to a closed bank enters the queue of channel 0 at M3. In cycle
+111 channel 0 sees ``own_0(111) = 2``, ``own_1(110) = 1`` and
+``may_1(110) = 1``, a combined count of 4, so it waits. Without the flag it
+would see 3 and could take a fifth place whenever it held priority. Priority
+passes to channel 0 at the end of cycle 111, when channel 1's port carries
+the ACT of cycle 110 and channel 0 wants one. If channel 1 wants no further
+ACT, channel 0 sees a combined count of 3 in cycle 116, when the ACT of cycle
+100 has left its own count, and its ACT can go then.
+
+Resets
+~~~~~~
+
+A core reset alone sets priority to channel 0, clears both flags and starts
+every window slot at 63, so no ACT issues until the slots have counted down.
+The core copy of the bundle returns to its default with the bit clear, and the
+fresh copy that the core waits for before ``l2_req*_ready`` rises carries the
+bit again, so every request after the reset is scheduled with the shared
+window.
+
+A reset of the APB domain alone returns ``CONTROL`` to its default, so the
+core leaves the shared window at the next handshake, together with the timing
+fields. The order of ACTs in the cycles around that handshake is free, as for
+a change of the bit in mid-traffic. A system with the second-source part must
+therefore stop traffic before it resets the APB domain alone, and write
+``CONTROL`` and the timing registers again before traffic restarts.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The ECO adds these parts to the base revision, within the 400 cells that the
+frozen layout allows.
+
+- Each channel compares its combined count in front of its activate-ready
+  flags. The comparison is made twice from flops, once for a cycle without an
+  own ACT and once with one, and the channel's own pick only selects between
+  the two, so the loop gains no logic levels.
+- Each channel registers its may-activate flag beside the pick logic.
+- Each channel counts its busy slots from its four slot timers, and forms its
+  want term from its bank and queue flops. Neither needs a flop of its own.
+- The priority flop sits at the centre line between the two channels' bank
+  state.
+- The mode bit needs no new cells. Its flops in ``CONTROL``, the holding
+  register and the core copy are already in the base netlist, because the
+  parameter crossing keeps its own hierarchy in synthesis, so the ECO only
+  connects the core copy's bit.
+
+Every input that crosses the centre line is a flop of the other channel or a
+function of that channel's flops alone, so neither channel's pick waits for the
+other's. The three new flops (two flags and the priority) join existing clock
+leaves and scan chains.
+
+The shared window is a DRAM timing rule between two command streams, not an
+ordering or replay rule of the metadata protocol, so it has no Murphi model.
+The bench's timing-rule monitor checks it on every ACT, and the reference model
+follows it cycle by cycle.
 
 Size and floorplan
 ------------------
@@ -707,6 +844,52 @@ sustained workload, for about 80 mW or 130 mA at 0.63 V. The static drop limit
 is 3% per rail, 19 mV, measured from the block's supply pins on the top supply
 layer. The chip's grid above those pins has its own share of the chip-level
 budget, because the two drops add.
+
+The kit's Liberty views of the macros carry power as well. Each clock pin
+takes 1.345 pJ on every edge, whatever the macro's size, and each macro leaks
+0.129 mW. A register file has a read and a write clock, both on ``clk``, so it
+draws about twice what a RAM does. The sign-off power check adds the assumed
+figure above to each macro's Liberty power (``macro_mw`` in the sign-off
+configuration), and the IR check draws that sum at each macro. The figures
+below come from the whole sign-off run of runs/10, on the sustained workload
+at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Assumed
+     - Liberty
+     - Used by power and IR
+   * - fakeram_256x64
+     - 8
+     - 1.6 mW
+     - 2.29 mW
+     - 3.89 mW
+   * - fakeram_256x128
+     - 2
+     - 2.8 mW
+     - 2.29 mW
+     - 5.09 mW
+   * - fakeregfile_32x46
+     - 2
+     - 0.4 mW
+     - 4.45 mW
+     - 4.85 mW
+   * - all twelve
+     -
+     - 19.2 mW
+     - 31.8 mW
+     - 51.0 mW
+
+We keep the sum. Neither part is a measurement, because the Liberty view is
+typical-only and gives every size one clock energy, and the sum is at least
+as large as either. The static drop grows with every current, so a grid that
+meets the limit at the sum also meets it at either figure alone. In that run
+the block drew 62.4 mW, of which the logic took 11.4 mW, well under the
+estimate above. The drop was 2.91% (18.4 mV) on VDD and 2.47% (15.5 mV) on
+VSS, both at channel 0's payload macro.
 
 Test
 ----
