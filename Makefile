@@ -82,7 +82,7 @@ SDC := constraints/kauri_sched_func.sdc
 
 gplace: $(BUILD)/5_gplace.odb
 
-$(BUILD)/5_gplace.hash: $(BUILD)/4_scan.odb $(SDC) flow/gplace.tcl flow/pin_place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/5_gplace.hash: $(BUILD)/4_scan.odb $(SDC) flow/gplace.tcl flow/layer_adjust.tcl flow/pin_place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(BUILD)/5_gplace.odb: $(BUILD)/5_gplace.hash
@@ -92,7 +92,7 @@ $(BUILD)/5_gplace.odb: $(BUILD)/5_gplace.hash
 # Detailed placement
 dplace place: $(BUILD)/6_dplace.odb
 
-$(BUILD)/6_dplace.hash: $(BUILD)/5_gplace.odb $(SDC) flow/dplace.tcl flow/report_timing.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/6_dplace.hash: $(BUILD)/5_gplace.odb $(SDC) flow/dplace.tcl flow/layer_adjust.tcl flow/report_timing.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(BUILD)/6_dplace.odb: $(BUILD)/6_dplace.hash

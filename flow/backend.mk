@@ -1,7 +1,7 @@
 # kauri_sched back end: clock tree, routing, finishing and hand-off views
 # Included by the Makefile, after the placement stages.
 
-.PHONY: cts groute droute finish gds views
+.PHONY: cts groute droute fix finish gds views
 
 FINAL := $(BUILD)/final
 CORNERS := SS FF TT
@@ -10,17 +10,21 @@ STAGE_TIME = /usr/bin/time -f '%e s, %M kB' -o $(BUILD)/logs/$(basename $(@F)).t
 # Clock tree
 cts: $(BUILD)/7_cts.odb
 
-$(BUILD)/7_cts.hash: $(BUILD)/6_dplace.odb $(SDC) flow/cts.tcl flow/clock_balance.tcl flow/report_timing.tcl $(FLOW_COMMON) FORCE
+SHIFT_SDC := constraints/kauri_sched_shift.sdc
+
+$(BUILD)/7_cts.hash: $(BUILD)/6_dplace.odb $(SDC) $(SHIFT_SDC) flow/cts.tcl flow/clock_balance.tcl flow/shift_hold.tcl flow/report_timing.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(BUILD)/7_cts.odb: $(BUILD)/7_cts.hash
-	INPUT_DB=$(BUILD)/6_dplace.odb SDC=$(SDC) OUTPUT_DB=$@ REPORT_DIR=$(BUILD)/reports \
+	INPUT_DB=$(BUILD)/6_dplace.odb SDC=$(SDC) OUTPUT_DB=$(BUILD)/7_cts_func.odb REPORT_DIR=$(BUILD)/reports \
 	$(STAGE_TIME) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/7_cts.log; test $${PIPESTATUS[0]} -eq 0
+	INPUT_DB=$(BUILD)/7_cts_func.odb SHIFT_SDC=$(SHIFT_SDC) OUTPUT_DB=$@ \
+	$(OPENROAD) flow/shift_hold.tcl 2>&1 | tee $(BUILD)/logs/7_cts_shift.log; test $${PIPESTATUS[0]} -eq 0
 
 # Global route
 groute: $(BUILD)/8_groute.odb
 
-$(BUILD)/8_groute.hash: $(BUILD)/7_cts.odb $(SDC) flow/groute.tcl flow/report_timing.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/8_groute.hash: $(BUILD)/7_cts.odb $(SDC) flow/groute.tcl flow/layer_adjust.tcl flow/report_timing.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(BUILD)/8_groute.odb: $(BUILD)/8_groute.hash
@@ -44,15 +48,25 @@ $(BUILD)/9_droute.odb: $(BUILD)/9_droute.hash
 	$(if $(DROUTE_END_ITERATION),END_ITERATION=$(DROUTE_END_ITERATION)) \
 	$(STAGE_TIME) $(OPENROAD) flow/droute.tcl 2>&1 | tee $(BUILD)/logs/9_droute.log; test $${PIPESTATUS[0]} -eq 0
 
+# Timing fixes on the extracted route
+fix: $(BUILD)/9_fix.odb
+
+$(BUILD)/9_fix.hash: $(BUILD)/9_droute.odb $(SDC) flow/route_fix.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(BUILD)/9_fix.odb: $(BUILD)/9_fix.hash
+	INPUT_DB=$(BUILD)/9_droute.odb SDC=$(SDC) OUTPUT_DB=$@ REPORT_DIR=$(BUILD)/reports \
+	$(STAGE_TIME) $(OPENROAD) flow/route_fix.tcl 2>&1 | tee $(BUILD)/logs/9_fix.log; test $${PIPESTATUS[0]} -eq 0
+
 # Fill, final database, DEF, netlist and SDC
 # The sign-off reads the database under its hand-off name, a hard link.
 finish: $(BUILD)/10_final.odb
 
-$(BUILD)/10_final.hash: $(BUILD)/9_droute.odb $(SDC) flow/finish.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/10_final.hash: $(BUILD)/9_fix.odb $(SDC) flow/finish.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(BUILD)/10_final.odb: $(BUILD)/10_final.hash
-	INPUT_DB=$(BUILD)/9_droute.odb SDC=$(SDC) OUTPUT_DB=$@ FINAL_DIR=$(FINAL) \
+	INPUT_DB=$(BUILD)/9_fix.odb SDC=$(SDC) OUTPUT_DB=$@ FINAL_DIR=$(FINAL) \
 	$(STAGE_TIME) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/10_final.log; test $${PIPESTATUS[0]} -eq 0
 	ln -f $@ $(FINAL)/kauri_sched.odb
 

@@ -22,9 +22,10 @@ xprop-sim:
 # register skew is held to the 20 ps skew allowance of the loop budget.
 CLOCK_LIMITS ?= clk:-:20 pclk:-:-
 
-clock-tree: $(FINAL_DB)
+# The routed database is read with the SS parasitics that the views extract.
+clock-tree: $(FINAL_DB) $(FINAL)/kauri_sched_SS.lib
 	@mkdir -p $(BUILD)/logs
-	DATABASE=$< CLOCK_LIMITS="$(CLOCK_LIMITS)" $(OPENROAD) scripts/clock_tree_report.tcl 2>&1 \
+	DATABASE=$< SPEF=$(FINAL)/kauri_sched_SS.spef CLOCK_LIMITS="$(CLOCK_LIMITS)" $(OPENROAD) scripts/clock_tree_report.tcl 2>&1 \
 	    | tee $(BUILD)/logs/clock_tree.log; test $${PIPESTATUS[0]} -eq 0
 
 # Outline, starting utilization, SLVT share and routing layers

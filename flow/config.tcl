@@ -80,7 +80,10 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 
 # Placement
-set place_density 0.66
+# The tree, its balance and hold repair added 7 to 10 points to the densest
+# bins of the lookup region, which reached 68% after the global route
+# (runs/09). A target of 0.60 keeps them near 70% at the route.
+set place_density 0.60
 
 # OpenROAD session setup
 # The floorplan reads the technology and every flavour's cells with the

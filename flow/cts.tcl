@@ -154,6 +154,41 @@ dict for {inst iterms} $macro_clock_pins {
     }
 }
 
+# Clock gate sizes
+# With ICGx1, a gate that drives its flops alone gave them a 160 ps slew at
+# TT against the 60 ps limit (runs/10). Each such gate takes the smallest
+# size whose slew at SS stays under gate_slew, about 40 ps at TT, since TT
+# slews read two thirds of SS here. ICGx2 drives no more than ICGx1.
+set gate_slew 60.0
+set gate_sizes {ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set resized [dict create]
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[[[$inst findITerm GCLK] getNet] getName] in $tree_nets} {
+        continue
+    }
+    set pin [get_pins [$inst getName]/GCLK]
+    foreach size $gate_sizes {
+        if {[get_property $pin slew_max] <= $gate_slew} {
+            break
+        }
+        replace_cell [get_cells [$inst getName]] $size
+    }
+    dict incr resized [[$inst getMaster] getName]
+}
+puts "cts: gate sizes [dict get $resized]"
+set worst_gate 0.0
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [[[$inst findITerm GCLK] getNet] getName] ni $tree_nets} {
+        set worst_gate [expr {max($worst_gate, [get_property [get_pins [$inst getName]/GCLK] slew_max])}]
+    }
+}
+puts [format "cts: worst slew at a gate that drives its flops alone %.1f ps at SS" $worst_gate]
+detailed_placement
+estimate_parasitics -placement
+
 # Balance
 # The leaves of clk are brought to one arrival by delay chains, and gated
 # trees that end late move up the free-running tree (flow/clock_balance.tcl).

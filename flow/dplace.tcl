@@ -22,6 +22,6 @@ write_def [file rootname $::env(OUTPUT_DB)].def
 # Congestion
 # A global route of the placed cells, for its overflow only. It is not
 # saved, because the clock tree comes first.
-set_global_routing_layer_adjustment $signal_layers 0.25
+source [file join [file dirname [info script]] layer_adjust.tcl]
 global_route -allow_congestion -verbose \
     -congestion_report_file $::env(REPORT_DIR)/congestion.rpt

@@ -14,13 +14,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set report_dir $::env(REPORT_DIR)
 set stage [file rootname [file tail $::env(OUTPUT_DB)]]
 
-# Layer adjustments
-# The placement's trial route at a flat 0.25 needed 28 extra iterations to
-# clear its overflow. After the tree and 2,180 hold buffers, 0.25 left 1,214
-# overflows after two iterations, 1,037 of them in the south-east corner
-# (x 160 to 180 um, y 0 to 40 um) where channel 1's queue meets the PHY and
-# APB pins, and 30 iterations did not clear them. Every layer keeps 0.15.
-set_global_routing_layer_adjustment $signal_layers 0.15
+source [file join [file dirname [info script]] layer_adjust.tcl]
 
 # Scan enable
 # Scan enable and test mode are held at 0 by case analysis in this SDC, which

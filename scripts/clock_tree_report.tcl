@@ -72,9 +72,16 @@ foreach clock {clk pclk} {
 
 # Arrivals
 # Clocks are propagated here even on a database without a tree, so that the
-# figures show what the flops would see. Wires are estimated from placement.
+# figures show what the flops would see. A routed database is read with its
+# extracted SS parasitics (SPEF); otherwise wires are estimated from placement.
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    read_spef $::env(SPEF)
+    puts "clock_tree_report: parasitics from $::env(SPEF)"
+} else {
+    estimate_parasitics -placement
+    puts "clock_tree_report: parasitics estimated from placement"
+}
 
 proc arrival_figures {pins} {
     set early {}

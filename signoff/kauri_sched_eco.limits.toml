@@ -76,3 +76,10 @@ min = 1000
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 5
+
+# Outline: the frozen RTL at 52% starting utilization and about 1.3:1 gives
+# a die of 221.40 x 171.18 um (37,899 um2); the ceiling leaves room for
+# snapping to rows and sites only.
+[[goal]]
+figure = "die_area_um2"
+max = 38300
