@@ -26,3 +26,9 @@ cts_05,11_clock_balance.rst,a9c1a09 RTL with the flow/cts.tcl and flow/clock_bal
 droute_04,10_first_signoff.rst,a9c1a09 RTL with flow/cts.tcl of a4b76b3,24,detailed route (stopped in the fourth iteration after 2 h 55 min),72054,63765,,,,,0,31570 after the third iteration,,,
 droute_05,10_first_signoff.rst,0ea6d59,24,detailed route bounded at two iterations,72054,63765,,,,,0,32218 router violations,,,
 signoff_01,10_first_signoff.rst,0ea6d59,24,whole sign-off (SIGNOFF FAIL),72033,63744,-0.1626,-57.25,,-0.0176,0,5570 shorts; 2059 DRC markers in 83 of 414 windows,10852,0.54,0.079
+place_06,12_route_at_cause.rst,e7e85d1 with the one-cell-at-a-time SLVT choice,24,detailed placement,72054,63765,-0.0005,-0.0005,0.0026,not run,0,not routed,,,
+cts_06,12_route_at_cause.rst,e7e85d1 with the one-cell-at-a-time SLVT choice,24,clock tree (sized gates; shift-mode hold),72054,63765,-0.0463,-11.305,-0.0326,0.0048,not run,not routed,19697,0.54,
+place_07,12_route_at_cause.rst,e7e85d1,24,detailed placement,72054,63765,-0.0005,-0.0005,0.0544,not run,0,not routed,19318,0.53,0.179
+cts_07,12_route_at_cause.rst,e7e85d1,24,clock tree (sized gates; shift-mode hold),72054,63765,-0.0441,-2.4745,-0.0009,0.0048,not run,not routed,19695,0.54,
+groute_06,12_route_at_cause.rst,e7e85d1,24,global route (M2/M3/M4 at 0.45/0.35/0.25),72054,63765,-0.0629,-5.8838,-0.0333,0.0050,0,not routed,19727,0.54,0.181
+droute_06,12_route_at_cause.rst,e7e85d1,24,detailed route (unbounded; not converged at landing),72054,63765,,,,,0,38080 after the first iteration,,,
