@@ -162,3 +162,29 @@ keep-outs::
     Metal Spacing      231    849      0   2032      0    862      0    179
     Short                0   2473     79    606     25    798     43    340
     eolKeepOut           0  14271      0   1275      0   1514      0    162
+
+The second iteration took 51.5 minutes and ended with 7,796 violations,
+where the third pass's second iteration left 32,218 (peak memory 37.5 GB)::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    EOL                  0    676      0     92      0     95      0     15
+    Metal Spacing      137    142      0   1030      0    135      0     21
+    Short                0    417     12    220      5    144      1      4
+    eolKeepOut           0   2970      0    351      0    402      0     60
+
+The route was still running its third iteration when this was recorded, and
+the landing stopped it, so the fourth pass has no routed database yet. The
+M2 end-of-line keep-outs are the largest class left. They sit at cell pins,
+where the router's pin access does not weigh the whole keep-out area, a
+known limitation of the router with this kit's M2 rules.
+
+What was not run
+----------------
+
+No routed database, extraction, ``flow/route_fix.tcl`` on a fourth-pass
+route, GDS, views or whole sign-off run exists for the fourth pass. The clock
+slew of the sized gates, the tie slews and the port hold were judged only at
+the flow's own readings. ``flow/route_fix.tcl`` ran on the third pass's
+routed database up to its setup repair. Its extraction read setup at
+-162.6 ps, as the sign-off did, and hold at -13.9 ps. Its incremental reroute
+has not been run to the end.

@@ -27,8 +27,9 @@ the router's count.
 
 The fourth pass (commit e7e85d1, runs/12) changes placement, the clock tree
 and the global route at the causes that runs/10 showed. It ran to global
-route and into the detailed route, but its route had not converged when this
-landed, so there is no fourth-pass GDS and no whole sign-off run of it. Its
+route and into the detailed route, which the landing stopped in its third
+iteration at 7,796 violations after the second, so there is no fourth-pass
+GDS and no whole sign-off run of it. Its
 figures by stage, at SS in `func` (placement and tree on placement
 parasitics, global route on its own):
 
@@ -38,7 +39,7 @@ parasitics, global route on its own):
 | clock tree after repair, WNS / TNS / loop / hold | -41.2 ps / -8.5 ns / -31.9 ps / +4.1 ps | -44.1 ps / -2.5 ns / -0.9 ps / +4.8 ps |
 | global route after repair, WNS / TNS / loop / hold | -113.4 ps / -62.5 ns / -75.1 ps / +4.9 ps | -62.9 ps / -5.9 ns / -33.3 ps / +5.0 ps |
 | global route overflow, adjustment on M2 / M3 / M4 / above | none at 0.15 flat | none at 0.45 / 0.35 / 0.25 / 0.15 |
-| detailed route, violations at 30% / 60% of the first iteration | 18,461 / 37,416 | 8,821 / 17,268 |
+| detailed route, violations after the first / second iteration | 76,200 / 32,218 | 38,080 / 7,796 |
 
 The last whole run's checks, from `signoff/excerpt.md` (generated from its report):
 
@@ -74,7 +75,7 @@ commit 0ea6d59, unless the row names another run.
 | Writes in one 2 KB page / alternating pages | 1000 / 500 permille | sign-off `bench` | met (rates stated in the specification) |
 | Outline about 1.3:1 at 52% starting utilization | die 221.40 x 171.18 um (1.293), 52.4% at the start, 54.1% final | `make targets`, sign-off `placement` | met |
 | SLVT at most 32% of cells | 7.9% of 75,620 cells; fourth pass 18.1% of 76,619 after the global route (`scripts/vt_share.tcl`, runs/12) | `make targets` | met |
-| Signal routing on M1 to M7 | 76,508 routed nets, none above M7; bounded route with 32,218 router violations left; fourth pass 38,080 after the first iteration of an unbounded route (runs/12) | `make targets`, runs/10; runs/12 | open: no clean route |
+| Signal routing on M1 to M7 | 76,508 routed nets, none above M7; bounded route with 32,218 router violations left; fourth pass 7,796 after the second iteration of an unbounded route (runs/12) | `make targets`, runs/10; runs/12 | open: no clean route |
 | About 50,000 cells, `QUEUE_DEPTH` 24 to 48 | 72,033 cells (63,744 logic, 10,246 flops) at depth 24 | sign-off `size` | open: 44% above the estimate, inside the 100,000 limit |
 | Scan: full, 15 chains on `clk`, one on `pclk` | shift simulation through every chain passes on the final netlist | `make scan-sim`, runs/10 | met |
 | No control output unknown after reset (four-state) | passes | `make xprop-sim` | met |
@@ -88,7 +89,8 @@ routed GDS and the hand-off views, the first whole sign-off run in both modes,
 the project's own checks, the directed R13 case, and the ECO revision's
 function (specification section, RTL, model and bench patches in `eco/`,
 12 runs passing on the patched copy). Open: a detailed route that converges
-(the fourth pass halved the router's count but had not converged), setup
+(the fourth pass's route was at 7,796 violations after two iterations when
+the landing stopped it), setup
 timing (the command-selection loop above all), clock skew, the fourth pass's
 fixes for clock slew, tie slew, shift removal and port hold, which no whole
 run has measured yet, the ECO revision's layout and sign-off, the hand-off
@@ -97,8 +99,10 @@ views of both revisions and the release.
 Known weaknesses:
 - The detailed route does not converge. The third pass left 32,218 and
   31,570 violations after its second and third iterations (runs/10). The
-  fourth pass spread the queues and moved wiring up (runs/12) and halved the
-  first iteration's count to 38,080, still mostly M2 end-of-line keep-outs.
+  fourth pass spread the queues and moved wiring up (runs/12): 38,080
+  violations after the first iteration and 7,796 after the second, most of
+  them M2 end-of-line keep-outs at cell pins. It was stopped by the landing
+  in its third iteration.
 - The command-selection loop loses about 32 ps between the tree and the
   global route (runs/12).
 - The clock gates' clock pins arrive 50 to 150 ps before the registers that
