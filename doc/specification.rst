@@ -573,6 +573,15 @@ Loop budget at SS with 5% derate:
    * - left for logic and wire
      - 1085
 
+The skew allowance is the time by which a loop register's clock may arrive
+before the clock of the register that launches into it. It applies to the
+loop's own paths, where the budget above has nothing else to give, and the
+clock tree report measures it on the worst path into each loop register with
+routed parasitics. The spread over all 10,000 registers is reported but not
+limited. Every other path is timed by the sign-off with its actual arrivals,
+so its skew is already in its slack, and a tree with gated leaves and macro
+clocks spreads its arrivals well beyond 20 ps.
+
 An SLVT gate at fanout four takes about 32 ps with the derate (LVT 41, RVT 54),
 so the loop can hold at most 28 SLVT levels plus about 100 ps of wire. The
 flops stay LVT and only the loop logic is SLVT, which keeps the SLVT share near

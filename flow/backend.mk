@@ -51,7 +51,7 @@ $(BUILD)/9_droute.odb: $(BUILD)/9_droute.hash
 # Timing fixes on the extracted route
 fix: $(BUILD)/9_fix.odb
 
-$(BUILD)/9_fix.hash: $(BUILD)/9_droute.odb $(SDC) flow/route_fix.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/9_fix.hash: $(BUILD)/9_droute.odb $(SDC) flow/route_fix.tcl flow/useful_skew.tcl flow/layer_adjust.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(BUILD)/9_fix.odb: $(BUILD)/9_fix.hash

@@ -18,14 +18,16 @@ xprop-sim:
 	scripts/xprop_sim.py --out $(CHECKS)/xprop
 
 # Clock tree at SS
-# The specification gives no insertion delay, so it is reported only. The
-# register skew is held to the 20 ps skew allowance of the loop budget.
-CLOCK_LIMITS ?= clk:-:20 pclk:-:-
+# The specification gives no insertion delay and no spread over the whole
+# tree, so both are reported only. The adverse skew on the loop's own paths
+# is held to the 20 ps skew allowance of the loop budget.
+CLOCK_LIMITS ?= clk:-:- pclk:-:-
+LOOP_SKEW_LIMIT ?= 20
 
 # The routed database is read with the SS parasitics that the views extract.
 clock-tree: $(FINAL_DB) $(FINAL)/kauri_sched_SS.lib
 	@mkdir -p $(BUILD)/logs
-	DATABASE=$< SPEF=$(FINAL)/kauri_sched_SS.spef CLOCK_LIMITS="$(CLOCK_LIMITS)" $(OPENROAD) scripts/clock_tree_report.tcl 2>&1 \
+	DATABASE=$< SPEF=$(FINAL)/kauri_sched_SS.spef CLOCK_LIMITS="$(CLOCK_LIMITS)" LOOP_SKEW_LIMIT=$(LOOP_SKEW_LIMIT) $(OPENROAD) scripts/clock_tree_report.tcl 2>&1 \
 	    | tee $(BUILD)/logs/clock_tree.log; test $${PIPESTATUS[0]} -eq 0
 
 # Outline, starting utilization, SLVT share and routing layers

@@ -48,6 +48,14 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+
+# Useful skew
+# The loop's ready flags and the blocked input's state flops are clocked
+# earlier than the queue registers that launch into them, which cost the
+# loop up to 70 ps after the tree (runs/13).
+source [file join [file dirname [info script]] useful_skew.tcl]
+timing_summary "skewed"
+
 unset_dont_use [get_lib_cells HB*]
 repair_timing -hold -hold_margin 2 -max_buffer_percent 1 -verbose
 apply_dont_use

@@ -157,6 +157,71 @@ foreach clock {clk pclk} {
     }
 }
 
+# Skew on the command-selection loop
+# The loop budget allows 20 ps for a capture clock that arrives before its
+# launch clock. The worst path into each of the LOOP_ENDPOINTS worst clk
+# endpoints is read, and where it runs from one loop register to another its
+# adverse skew is held to LOOP_SKEW_LIMIT. Loop registers are named as in
+# the stage reports. Paths are taken by endpoint because a search from and to
+# 4,000 registers takes minutes for a few hundred paths.
+set loop_skew_limit [expr {[info exists ::env(LOOP_SKEW_LIMIT)] ? $::env(LOOP_SKEW_LIMIT) : "-"}]
+set loop_endpoints [expr {[info exists ::env(LOOP_ENDPOINTS)] ? $::env(LOOP_ENDPOINTS) : 3000}]
+proc loop_register {inst} {
+    set name [get_full_name $inst]
+    return [expr {[regexp {^channel[01][./]} $name] && ![regexp {^channel[01][./](lookup|intake|completions)[./]} $name]}]
+}
+proc register_clock_pin {pin} {
+    set inst [get_cells -of_objects $pin]
+    set clock_pins [get_pins -of_objects $inst -filter "is_clock==1"]
+    if {[llength $clock_pins] != 1} {
+        return ""
+    }
+    return $clock_pins
+}
+set loop_paths 0
+set adverse 0
+set worst_skew ""
+set worst_path ""
+# Pin arrivals are read only after every path's ends are taken, because a
+# pin query can free the path objects (a crash in get_property otherwise).
+set path_pins {}
+foreach path [find_timing_paths -path_delay max -path_group clk -group_path_count $loop_endpoints -endpoint_path_count 1] {
+    lappend path_pins [get_property $path startpoint] [get_property $path endpoint]
+}
+foreach {start_pin end_pin} $path_pins {
+    if {![loop_register [get_cells -of_objects $end_pin]]} {
+        continue
+    }
+    if {[get_cells -quiet -of_objects $start_pin] eq "" || ![loop_register [get_cells -of_objects $start_pin]]} {
+        continue
+    }
+    set launch_pin [register_clock_pin $start_pin]
+    set capture_pin [register_clock_pin $end_pin]
+    if {$launch_pin eq "" || $capture_pin eq ""} {
+        continue
+    }
+    set skew [expr {[get_property $launch_pin arrival_max_rise] - [get_property $capture_pin arrival_max_rise]}]
+    incr loop_paths
+    if {$skew > 0} {
+        incr adverse
+    }
+    if {$worst_skew eq "" || $skew > $worst_skew} {
+        set worst_skew $skew
+        set worst_path "[get_full_name $launch_pin] to [get_full_name $capture_pin]"
+    }
+}
+if {!$loop_paths} {
+    result 0 loop_skew "no loop path among the $loop_endpoints worst clk endpoints"
+} else {
+    set detail [format "%.1f ps worst adverse on %d loop paths of the %d worst clk endpoints (%d adverse), %s, limit %s" \
+                    $worst_skew $loop_paths $loop_endpoints $adverse $worst_path $loop_skew_limit]
+    if {$loop_skew_limit eq "-"} {
+        puts "INFO loop_skew $detail"
+    } else {
+        result [expr {$built && $worst_skew <= $loop_skew_limit}] loop_skew $detail
+    }
+}
+
 puts "clock tree report: $failures failures"
 if {$failures} {
     exit 1
