@@ -57,6 +57,11 @@ proc place_fixed {inst x y orient {rounding round}} {
 # the tag, and the second pair back to back with it, facing the logic.
 set pin_channel 12.0
 set data_height 42.0
+# Stacked data macros keep ten M4 tracks apart. Abutted, the lowest output
+# pin of the upper macro (rd_out[0], 48 nm above its edge) stood within the
+# 72 nm wide-metal spacing of the lower macro's M4 obstruction, and the router
+# was left with those four violations (runs/13).
+set stack_gap 0.48
 set tag_height 84.0
 set macro_width 16.72
 
@@ -87,9 +92,9 @@ foreach channel $channels side {west east} {
     }
     place_fixed $tag $tag_x [expr {$top - $tag_height}] $tag_orient $rounding
     place_fixed [lindex $ways 0] $first_x [expr {$top - $data_height}] $first_orient $rounding
-    place_fixed [lindex $ways 1] $first_x [expr {$top - 2 * $data_height}] $first_orient $rounding
+    place_fixed [lindex $ways 1] $first_x [expr {$top - 2 * $data_height - $stack_gap}] $first_orient $rounding
     place_fixed [lindex $ways 2] $second_x [expr {$top - $data_height}] $second_orient $rounding
-    place_fixed [lindex $ways 3] $second_x [expr {$top - 2 * $data_height}] $second_orient $rounding
+    place_fixed [lindex $ways 3] $second_x [expr {$top - 2 * $data_height - $stack_gap}] $second_orient $rounding
 }
 
 # Payload macros
