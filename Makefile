@@ -149,6 +149,7 @@ include flow/backend.mk
 
 # ECO revision sources and the project's own proofs
 include eco/eco.mk
+include eco/layout.mk
 include verify.mk
 include flow/checks.mk
 

@@ -32,3 +32,8 @@ place_07,12_route_at_cause.rst,e7e85d1,24,detailed placement,72054,63765,-0.0005
 cts_07,12_route_at_cause.rst,e7e85d1,24,clock tree (sized gates; shift-mode hold),72054,63765,-0.0441,-2.4745,-0.0009,0.0048,not run,not routed,19695,0.54,
 groute_06,12_route_at_cause.rst,e7e85d1,24,global route (M2/M3/M4 at 0.45/0.35/0.25),72054,63765,-0.0629,-5.8838,-0.0333,0.0050,0,not routed,19727,0.54,0.181
 droute_06,12_route_at_cause.rst,e7e85d1,24,detailed route (unbounded; stopped in its third iteration by the landing),72054,63765,,,,,0,38080 after the first iteration; 7796 after the second,,,
+place_08,13_routed_fourth_pass.rst,07d13ef (rebuild of e7e85d1's flow),24,detailed placement,72054,63765,-0.0005,-0.0005,0.0544,not run,0,not routed,19318,0.53,0.179
+cts_08,13_routed_fourth_pass.rst,07d13ef (rebuild of e7e85d1's flow),24,clock tree (sized gates; shift-mode hold),72054,63765,-0.0441,-2.4745,-0.0009,0.0048,not run,not routed,19695,0.54,
+groute_07,13_routed_fourth_pass.rst,07d13ef (rebuild of e7e85d1's flow),24,global route (M2/M3/M4 at 0.45/0.35/0.25),72054,63765,-0.0629,-5.8838,-0.0333,0.0050,0,not routed,19727,0.54,0.181
+groute_07_skew,13_routed_fourth_pass.rst,2090754 (flow/useful_skew.tcl on groute_07; global route again without repair),24,global route with useful skew (trial),72054,63765,-0.0495,-2.7432,,-0.0109,not run,not routed,,,
+droute_07,13_routed_fourth_pass.rst,07d13ef (rebuild of e7e85d1's flow),24,detailed route (unbounded; 64 iterations),72054,63765,-0.0938,-7.0684,,-0.0007,0,38080 / 7796 / 6775 / 198 / 9 then 4 router violations,,,

@@ -1,4 +1,4 @@
-# Failing setup endpoints at SS in func, counted by class (DATABASE=... [SPEF=...] openroad -exit)
+# Failing setup endpoints at SS in func, counted by class (DATABASE=... [SPEF=... | GLOBAL_ROUTE=1] openroad -exit)
 
 source [file join [file dirname [info script]] .. flow config.tcl]
 
@@ -11,6 +11,12 @@ set_platform_parasitics
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     read_spef $::env(SPEF)
     set parasitics $::env(SPEF)
+} elseif {[info exists ::env(GLOBAL_ROUTE)] && $::env(GLOBAL_ROUTE)} {
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    source [file join [file dirname [info script]] .. flow layer_adjust.tcl]
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+    set parasitics "global route"
 } else {
     estimate_parasitics -placement
     set parasitics "placement estimate"

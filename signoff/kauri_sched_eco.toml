@@ -6,6 +6,32 @@ patience = 4
 # copy's RTL, bench and model, with the bench runs of the ECO revision.
 design = "build/eco/src/design.json"
 
+# Layout of the ECO revision, from eco/layout.mk: the base revision's final
+# database with the patch. Equivalence is against the resynthesized RTL of
+# the copy.
+[files]
+synth = "build/eco/synth/kauri_sched.v"
+odb = "build/eco/flow/final/kauri_sched.odb"
+gds = "build/eco/flow/final/kauri_sched.gds"
+
+# Frozen against the base revision's final database
+# The ECO adds three registers on existing clock leaves, takes the fill out
+# of its placement region (the final stage fills it again) and removes the
+# base gates whose every load the patch took over. Those gates depend on the
+# base database: flow/eco_patch.py lists them in its report
+# (build/eco/flow/patch/patch.txt, lines starting with "removed"), and the
+# report of the patch on the final database gives the names for this list.
+[frozen]
+start = "build/flow/final/kauri_sched.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = [
+    "channel0.act_candidate*",
+    "channel0.banks.other_candidate*",
+    "priority_channel*",
+    "FILLER_*",
+]
+reason = "the ECO revision's three new registers join existing clock leaves, and the fill inside the patch's placement region is removed and placed again"
+
 # Macros, with plain models in place of the kit's
 [[macro]]
 name = "fakeram_256x64"
@@ -36,3 +62,23 @@ min = 1000
 [[goal]]
 figure = "bench_eco_hit_latency_cycles"
 max = 5
+
+# Layout budget: the specification's 400 cells added, resized or moved in
+# all. The base's cells are locked while the patch is placed and held from
+# repair, so none of them may move or change size.
+[[goal]]
+figure = "cells_added"
+max = 400
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "eco_cells"
+value = "cells_added + cells_resized + cells_moved"
+max = 400

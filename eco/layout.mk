@@ -1,0 +1,120 @@
+# ECO revision kauri_sched_eco: synthesis of the patched RTL and the layout ECO on the base final database
+# Included by the Makefile, after the back end.
+
+ifndef ECO_SOURCES
+include eco/eco.mk
+endif
+
+.PHONY: eco-synth eco-layout eco-droute eco-finish eco-gds eco-budget eco-timing eco-scan-sim
+
+ECO_SYNTH := $(ECO_BUILD)/synth
+ECO_FLOW := $(ECO_BUILD)/flow
+ECO_FINAL := $(ECO_FLOW)/final
+ECO_NETLIST := $(ECO_SYNTH)/kauri_sched.v
+ECO_GENERIC_NETLIST := $(ECO_SYNTH)/kauri_sched_generic.v
+# The copy's design.json names its files from the project's root for the
+# sign-off, so they are taken from the copy's own rtl/ here.
+ECO_RTL_FILES = $$(python3 -c 'import json, os, sys; print(" ".join(os.path.join(sys.argv[1], "rtl", os.path.basename(name)) for name in json.load(open(sys.argv[1] + "/design.json"))["files"]))' $(ECO_SOURCES))
+ECO_BASE_DB ?= $(BUILD)/10_final.odb
+ECO_TIME = /usr/bin/time -f '%e s, %M kB' -o $(ECO_FLOW)/logs/$(basename $(@F)).time
+ECO_LOG = $(ECO_FLOW)/logs/$(basename $(@F)).log
+
+# Synthesis
+# The same script and settings as the base revision, on the patched copy,
+# give the netlist that the ECO layout is proved against. The layout patch
+# is worked out on a generic netlist of the same copy.
+eco-synth: $(ECO_NETLIST) $(ECO_GENERIC_NETLIST)
+
+$(ECO_SYNTH)/synth.hash: $(ECO_BUILD)/src.done flow/synth.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(ECO_SOURCES)/design.json $(ECO_SOURCES)/rtl/*.sv,$(QUEUE_DEPTH) $(SYNTH_VT) $(SYNTH_KEEP) $(SYNTH_PERIOD_PS))
+
+$(ECO_NETLIST): $(ECO_SYNTH)/synth.hash
+	QUEUE_DEPTH=$(QUEUE_DEPTH) NETLIST=$@ REPORT_DIR=$(ECO_SYNTH) SYNTH_VT="$(SYNTH_VT)" \
+	SYNTH_KEEP="$(SYNTH_KEEP)" SYNTH_PERIOD_PS=$(SYNTH_PERIOD_PS) \
+	RTL_FILES="$(ECO_RTL_FILES)" \
+	yosys -q -l $(ECO_SYNTH)/synth.log -c flow/synth.tcl
+	@cat $(ECO_SYNTH)/synth_cells.txt
+
+$(ECO_SYNTH)/generic.hash: $(ECO_BUILD)/src.done flow/eco_generic.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(ECO_SOURCES)/design.json $(ECO_SOURCES)/rtl/*.sv,$(SYNTH_KEEP))
+
+$(ECO_GENERIC_NETLIST): $(ECO_SYNTH)/generic.hash
+	NETLIST=$@ SYNTH_KEEP="$(SYNTH_KEEP)" RTL_FILES="$(ECO_RTL_FILES)" \
+	yosys -q -l $(ECO_SYNTH)/generic.log -c flow/eco_generic.tcl
+
+# Patch, placement, repair and incremental global route
+# ECO_PATCH_ARGS passes options to flow/eco_patch.py. With "--trial" a patch
+# whose endpoint proofs ran without a counterexample but not all to an end is
+# still laid out, and the patch report lists the open ones, as
+# DROUTE_END_ITERATION gives a trial route. The stage ends with the cell
+# budget against the base database.
+ECO_PATCH_ARGS ?=
+
+eco-layout: $(ECO_FLOW)/8_eco.odb
+
+$(ECO_FLOW)/8_eco.hash: $(ECO_BASE_DB) $(ECO_GENERIC_NETLIST) $(SDC) flow/eco.tcl flow/eco_patch.py flow/layer_adjust.tcl scripts/eco_budget.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(ECO_PATCH_ARGS))
+
+$(ECO_FLOW)/8_eco.odb: $(ECO_FLOW)/8_eco.hash
+	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
+	BASE_DB=$(ECO_BASE_DB) ECO_NETLIST=$(ECO_GENERIC_NETLIST) SDC=$(SDC) OUTPUT_DB=$@ PATCH_ARGS="$(ECO_PATCH_ARGS)" \
+	WORK_DIR=$(ECO_FLOW)/patch REPORT_DIR=$(ECO_FLOW)/reports \
+	$(ECO_TIME) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO_LOG); test $${PIPESTATUS[0]} -eq 0
+	BASE_DB=$(ECO_BASE_DB) ECO_DB=$@ REPORT=$(ECO_FLOW)/reports/budget_8_eco.txt \
+	$(OPENROAD) scripts/eco_budget.tcl 2>&1 | tee $(ECO_FLOW)/logs/budget_8_eco.log; test $${PIPESTATUS[0]} -eq 0
+
+# Detailed route
+# The base's route is kept, and the router draws the nets that lost their
+# wires. ECO_DROUTE_END_ITERATION bounds it as DROUTE_END_ITERATION bounds
+# the base.
+ECO_DROUTE_END_ITERATION ?= $(DROUTE_END_ITERATION)
+
+eco-droute: $(ECO_FLOW)/9_droute.odb
+
+$(ECO_FLOW)/9_droute.hash: $(ECO_FLOW)/8_eco.odb flow/droute.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(ECO_DROUTE_END_ITERATION))
+
+$(ECO_FLOW)/9_droute.odb: $(ECO_FLOW)/9_droute.hash
+	INPUT_DB=$(ECO_FLOW)/8_eco.odb OUTPUT_DB=$@ REPORT_DIR=$(ECO_FLOW)/reports \
+	$(if $(ECO_DROUTE_END_ITERATION),END_ITERATION=$(ECO_DROUTE_END_ITERATION)) \
+	$(ECO_TIME) $(OPENROAD) flow/droute.tcl 2>&1 | tee $(ECO_LOG); test $${PIPESTATUS[0]} -eq 0
+
+# Fill, final database, DEF, netlist and SDC, as for the base
+eco-finish: $(ECO_FLOW)/10_final.odb
+
+$(ECO_FLOW)/10_final.hash: $(ECO_FLOW)/9_droute.odb $(SDC) flow/finish.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(ECO_FLOW)/10_final.odb: $(ECO_FLOW)/10_final.hash
+	INPUT_DB=$(ECO_FLOW)/9_droute.odb SDC=$(SDC) OUTPUT_DB=$@ FINAL_DIR=$(ECO_FINAL) \
+	$(ECO_TIME) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(ECO_LOG); test $${PIPESTATUS[0]} -eq 0
+	ln -f $@ $(ECO_FINAL)/kauri_sched.odb
+
+# GDS
+eco-gds: $(ECO_FINAL)/kauri_sched.gds
+
+$(ECO_FLOW)/gds.hash: $(ECO_FLOW)/10_final.odb design.json scripts/stream_gds.py FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(ECO_FINAL)/kauri_sched.gds: $(ECO_FLOW)/gds.hash
+	$(ECO_TIME) klayout -zz -r scripts/stream_gds.py \
+	    -rd def_file=$(ECO_FINAL)/kauri_sched.def -rd gds_file=$@ 2>&1 | tee $(ECO_LOG); test $${PIPESTATUS[0]} -eq 0
+
+# Cells added, resized and moved against the specification's 400
+eco-budget: $(ECO_FLOW)/10_final.odb
+	BASE_DB=$(ECO_BASE_DB) ECO_DB=$< REPORT=$(ECO_FLOW)/reports/budget.txt \
+	$(OPENROAD) scripts/eco_budget.tcl 2>&1 | tee $(ECO_FLOW)/logs/budget.log; test $${PIPESTATUS[0]} -eq 0
+
+# Setup timing at SS on the extracted wiring, of the base and of the ECO
+eco-timing: $(ECO_FLOW)/10_final.odb
+	@mkdir -p $(ECO_FLOW)/reports/base
+	INPUT_DB=$(ECO_BASE_DB) SDC=$(SDC) OUTPUT_DB=10_final.odb REPORT_DIR=$(ECO_FLOW)/reports/base \
+	$(OPENROAD) flow/eco_timing.tcl
+	INPUT_DB=$< SDC=$(SDC) OUTPUT_DB=10_final.odb REPORT_DIR=$(ECO_FLOW)/reports \
+	$(OPENROAD) flow/eco_timing.tcl
+
+# Scan shift through every chain of the ECO layout
+# The script traces each chain from its scan_in port in the database, so it
+# follows the new registers where the ECO put them.
+eco-scan-sim: $(ECO_FLOW)/10_final.odb
+	scripts/scan_shift_sim.py --database $< --out $(ECO_FLOW)/checks/scan_final --threads $(THREADS)

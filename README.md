@@ -10,13 +10,14 @@ at 800 MHz with 12 SRAM macros.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the signal wires of the third pass's GDS, routed with two
-router iterations (runs/10): M2 blue, M3 red, M4 green, M5 amber, M6 purple
-and M7 teal, with the M8/M9 supply mesh left out. The metadata macros fill the
-two north corners, the lookup logic and miss buffer lie between them, and the
-two channels' queues, ready flags, bank state and pick logic fill the south
-band above the PHY pins, with the APB registers and parameter crossing at the
-east edge. `doc/layout.png` is written by `scripts/route_image.py`.
+The picture shows the signal wires of the fourth pass's detailed route
+(runs/13), which ended with four violations after 64 iterations: M2 blue, M3
+red, M4 green, M5 amber, M6 purple and M7 teal, with the M8/M9 supply mesh
+left out. The metadata macros fill the two north corners, the lookup logic
+and miss buffer lie between them, and the two channels' queues, ready flags,
+bank state and pick logic fill the south band above the PHY pins, with the
+APB registers and parameter crossing at the east edge. `doc/layout.png` is
+written by `scripts/route_image.py`.
 
 ## Status
 
@@ -26,12 +27,20 @@ detailed route was bounded at two iterations and left 32,218 violations in
 the router's count.
 
 The fourth pass (commit e7e85d1, runs/12) changes placement, the clock tree
-and the global route at the causes that runs/10 showed. It ran to global
-route and into the detailed route, which the landing stopped in its third
-iteration at 7,796 violations after the second, so there is no fourth-pass
-GDS and no whole sign-off run of it. Its
-figures by stage, at SS in `func` (placement and tree on placement
-parasitics, global route on its own):
+and the global route at the causes that runs/10 showed. Built again at
+commit 07d13ef (runs/13), it gave the same figures at every stage, and its
+unbounded detailed route came down to 198 violations after iteration 3
+(2 h 56 min on 13 threads) and to 4 at iteration 7. Those four stayed to the
+end of the router's 64 iterations (3 h 41 min), so the stage stopped on them.
+They are one pin of each upper data macro, which stands within the M4
+wide-metal spacing of the abutted macro below, and no route can clear them.
+Commit e65d474 leaves 0.48 um between the stacked macros. On that route,
+before its post-route fixes, `signoff run --only slack` read setup -93.8 ps
+at SS (351 endpoints: 139 in the loop, 204 at the ports), hold -1.2 ps at
+worst, removal met, and slew still over on 1,285 pins (runs/13). The route of that
+floorplan, the post-route fixes, the views and a whole sign-off run of the
+fourth pass are still to come. Its figures by stage, at SS in `func`
+(placement and tree on placement parasitics, global route on its own):
 
 | Stage | Third pass (runs/09, runs/11) | Fourth pass (runs/12) |
 |---|---|---|
@@ -39,7 +48,7 @@ parasitics, global route on its own):
 | clock tree after repair, WNS / TNS / loop / hold | -41.2 ps / -8.5 ns / -31.9 ps / +4.1 ps | -44.1 ps / -2.5 ns / -0.9 ps / +4.8 ps |
 | global route after repair, WNS / TNS / loop / hold | -113.4 ps / -62.5 ns / -75.1 ps / +4.9 ps | -62.9 ps / -5.9 ns / -33.3 ps / +5.0 ps |
 | global route overflow, adjustment on M2 / M3 / M4 / above | none at 0.15 flat | none at 0.45 / 0.35 / 0.25 / 0.15 |
-| detailed route, violations after the first / second iteration | 76,200 / 32,218 | 38,080 / 7,796 |
+| detailed route, violations after iterations 0 / 1 / 2 / 3 / 4 / last | 76,200 / 32,218 / 31,570 / stopped | 38,080 / 7,796 / 6,775 / 198 / 9 / 4 (runs/13) |
 
 The last whole run's checks, from `signoff/excerpt.md` (generated from its report):
 
@@ -66,7 +75,7 @@ commit 0ea6d59, unless the row names another run.
 | Core clock 800 MHz at SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | `func` setup WNS -162.6 ps at SS (1,629 endpoints, TNS -57.25 ns), +48.7 ps at TT, +100.5 ps at FF; `shift` setup +1,007 ps at SS | sign-off, runs/10 | open |
 | One-cycle command-selection loop | worst path at SS `channel0.queue.entry_bank[34]` to `channel0.entry_other_ready[18]`, -162.6 ps; fourth pass -0.9 ps after the tree and -33.3 ps at the global route (runs/12) | sign-off, runs/10; runs/12 | open |
 | Hold 8 ps at SS and FF (uncertainty in the SDC) | -17.6 ps at SS, -8.5 ps at FF in `func`, 8 endpoints on `scan_in[5]`; `shift` removal -32.7 ps on `presetn` | sign-off, runs/10 | open |
-| Clock skew | 113.5 ps (sign-off `clock_skew_ns`), 159.8 ps at the registers by `scripts/clock_tree_report.tcl` on the routed SS SPEF of the same database; fourth pass register arrivals 305.7 to 397.0 ps after the balance (runs/12) | sign-off, runs/10; runs/12 | open: the loop budget allows 20 ps |
+| Clock skew on the loop, at most 20 ps (loop budget) | 70.7 ps adverse on the loop's paths after the fourth pass's tree, placement parasitics; spread over all registers 122.6 ps, reported only (the specification now limits the loop's paths alone); runs/10's sign-off read 113.5 ps (`clock_skew_ns`) | `scripts/clock_tree_report.tcl`, runs/13; sign-off, runs/10 | open: queue entries clock up to 70 ps after the ready flags |
 | Clock slew | 160.5 ps at TT on 3,335 of 10,246 clock pins, limit 60 ps; the fourth pass sizes the gates to 60 ps at SS (runs/12) | sign-off `clocks`, runs/10 | open: gate-driven nets, fix not yet measured |
 | Static IR drop at most 3% per rail | VDD 2.91% (18.4 mV), VSS 2.47% (15.5 mV), fed at the M9 pins | sign-off `ir` | met |
 | Power on the sustained workload at SS | 62.4 mW, of it 51.0 mW in the macros at the specification's macro powers | sign-off `power` | reported |
@@ -88,21 +97,23 @@ protocol models, reference model, full-size RTL, testbench, the flow to a
 routed GDS and the hand-off views, the first whole sign-off run in both modes,
 the project's own checks, the directed R13 case, and the ECO revision's
 function (specification section, RTL, model and bench patches in `eco/`,
-12 runs passing on the patched copy). Open: a detailed route that converges
-(the fourth pass's route was at 7,796 violations after two iterations when
-the landing stopped it), setup
+12 runs passing on the patched copy). Open: a detailed route with no
+violation (the fourth pass's ended with four at the stacked data macros), setup
 timing (the command-selection loop above all), clock skew, the fourth pass's
 fixes for clock slew, tie slew, shift removal and port hold, which no whole
 run has measured yet, the ECO revision's layout and sign-off, the hand-off
 views of both revisions and the release.
 
 Known weaknesses:
-- The detailed route does not converge. The third pass left 32,218 and
-  31,570 violations after its second and third iterations (runs/10). The
-  fourth pass spread the queues and moved wiring up (runs/12): 38,080
-  violations after the first iteration and 7,796 after the second, most of
-  them M2 end-of-line keep-outs at cell pins. It was stopped by the landing
-  in its third iteration.
+- The fourth pass's detailed route ends with four M4 spacing violations at
+  the stacked data macros, which the 0.48 um gap of commit e65d474 is meant
+  to remove; that floorplan has not been routed (runs/13).
+- Setup on the route is -93.8 ps before the post-route fixes. Most misses
+  are the loop's ready flags, whose launch registers under the queue's clock
+  gates arrive up to 86 ps late, and the `blocked` input, whose select
+  synthesis has merged into the eligibility logic (runs/13).
+- The layout ECO's functional patch does not close and is over the 400-cell
+  limit (runs/13).
 - The command-selection loop loses about 32 ps between the tree and the
   global route (runs/12).
 - The clock gates' clock pins arrive 50 to 150 ps before the registers that
@@ -127,14 +138,14 @@ Known weaknesses:
 lock,design,bench,coverage,mutants` on two cores and, side by side with it on
 two more, the flow through global placement with the floorplan and scan
 check, then `signoff --early` on the placed database on all four. Coverage is
-part of CI from the RTL freeze on. Measured on a four-core clone of commit
-91fd082 with this layout of the parts, CI took 2,298 s (the function part
-1,442 s, the flow through placement 2,070 s, the early check 228 s), over
-the 20-minute aim. Global placement holds it over: its first timing repair
-took about 1,100 s and keeps fewer than two cores busy, and the whole test
-needs about 105 core-minutes where four cores give 80 in 20 minutes. The
-fourth pass's placement adds the SLVT step and the routability inflation, so
-its CI time has not been measured.
+part of CI from the RTL freeze on. On a clean clone of commit 07d13ef, with
+an empty `HOME` and the fourth pass's placement, `.ci/run` took 1,855 s on
+this machine while a 12-thread flow ran beside it (runs/13): the function
+part 924 s, the flow through placement 1,627 s and the early check 226 s.
+That is over the 20-minute aim, and the flow part holds it there. The whole
+test used 86 core-minutes (78 user, 8 system), where four cores give 80 in
+20 minutes, and global placement's first timing repair keeps fewer than two
+cores busy for most of its run, so the parts cannot be packed tighter.
 
 ## Layout of the repository
 
@@ -173,6 +184,9 @@ is installed, and `signoff`, the sign-off command. Only `SIGNOFF PASS` from
 | `make own-checks` | the project's own checks: scan shift through every chain, four-state RTL run, clock tree report, outline, utilization, Vt share and routing layers |
 | `make signoff` | rebuilds to GDS and the views, then runs the whole `signoff run` and the own checks; outside CI, hours. With `DROUTE_END_ITERATION=1`, as in runs/10, the detailed route stops after two iterations and passes its violations on |
 | `make eco-sources` | copies the base sources to `build/eco/src` and applies the ECO revision's patches in `eco/` |
+| `make eco-synth` | synthesizes the patched copy, as the base revision and as a generic netlist for the layout patch |
+| `make eco-layout` | the layout ECO on the base final database (`ECO_BASE_DB` names another): functional patch with its proofs, placement in a region around the change, new registers on existing clock leaves and scan chains, repair of the patch, incremental global route, then the count of cells added, resized and moved against 400. Its patch does not yet close (runs/13) |
+| `make eco-droute eco-finish eco-gds` | detailed route, fill and final database, and GDS of the ECO revision (not yet run); `make eco-budget eco-timing eco-scan-sim` check its cell count, SS setup timing against the base, and scan shift |
 | `make prove` | the equivalence proof of the `data_enable` mutant (sby, outside CI) |
 | `make model` | the Murphi protocol models (outside CI, about seven minutes) |
 | `make clean` | removes `build/flow` |
