@@ -7,7 +7,9 @@
 # between leaves, and it is mended at the leaves:
 #
 #   1. A gated tree whose latest leaf group lies above the target has its
-#      gate moved to an earlier buffer of the free-running tree.
+#      gate moved to an earlier buffer of the free-running tree. Each buffer
+#      takes one moved gate at most, and a move that leaves the gate's tree
+#      later than before is taken back.
 #   2. Every leaf driver (a buffer or a clock gate whose loads are all
 #      registers, or a macro's buffer) whose group arrives early gets a chain
 #      of delay cells on its clock input, sized from the cells' delay at SS.
@@ -29,6 +31,10 @@
 set balance_quantile 0.98
 set balance_tolerance 6.0
 set balance_reach 120.0
+# The fourth pass's tree on the floorplan with spaced data macros moved nine
+# queue gates onto one trunk buffer, whose added load put the queue's entries
+# 60 ps later than before the move (448 ps against a 325 ps target).
+set balance_moves_per_buffer 1
 # Delay at SS of each cell driving a BUFx12f input, longest first. A one-cell
 # run in OpenSTA at a 20 ps input slew gave 74, 61, 48, 37 and 26 ps; in the
 # tree, behind long wires, the first trial measured up to a fifth more, so the
@@ -288,7 +294,7 @@ proc balance::free_buffers {block groups} {
 }
 
 proc balance::run {block dbu macro_lead} {
-    global balance_quantile balance_tolerance balance_reach
+    global balance_quantile balance_tolerance balance_reach balance_moves_per_buffer
     set groups [balance::groups $block]
     balance::summary "before" $groups
 
@@ -337,6 +343,8 @@ proc balance::run {block dbu macro_lead} {
         }
     }
     set moved 0
+    set taken {}
+    set previous {}
     dict for {gate move} $moves {
         lassign $move late now
         set wanted [expr {$now - ($late - $target)}]
@@ -347,6 +355,9 @@ proc balance::run {block dbu macro_lead} {
             lassign $candidate buffer arrival
             lassign [$buffer getLocation] x y
             if {abs($x - $gx) + abs($y - $gy) > $reach || $arrival > $wanted} {
+                continue
+            }
+            if {[dict exists $taken $buffer] && [dict get $taken $buffer] >= $balance_moves_per_buffer} {
                 continue
             }
             if {$best eq "" || $arrival > $best} {
@@ -360,6 +371,8 @@ proc balance::run {block dbu macro_lead} {
             continue
         }
         set clock_pin [$gate findITerm CLK]
+        dict set previous $gate [list [$clock_pin getNet] $late]
+        dict incr taken $chosen
         $clock_pin disconnect
         $clock_pin connect [[$chosen findITerm Y] getNet]
         puts [format "balance: %s moves from %.1f to %s at %.1f ps, its latest group at %.1f ps" \
@@ -367,6 +380,33 @@ proc balance::run {block dbu macro_lead} {
         incr moved
     }
     if {$moved} {
+        estimate_parasitics -placement
+    }
+
+    # Moves that made a gated tree later
+    set undone 0
+    dict for {gate before} $previous {
+        lassign $before old_net old_late
+        set new_late ""
+        dict for {driver group} $groups {
+            lassign $group kind sinks gates
+            if {$driver ne $gate && $gate in $gates} {
+                set mean [balance::mean $sinks]
+                if {$new_late eq "" || $mean > $new_late} {
+                    set new_late $mean
+                }
+            }
+        }
+        if {$new_late ne "" && $new_late > $old_late} {
+            set clock_pin [$gate findITerm CLK]
+            $clock_pin disconnect
+            $clock_pin connect $old_net
+            puts [format "balance: %s moves back, its latest group at %.1f ps after the move" [$gate getName] $new_late]
+            incr undone
+            incr moved -1
+        }
+    }
+    if {$undone} {
         estimate_parasitics -placement
     }
 
