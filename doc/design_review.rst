@@ -209,9 +209,10 @@ Runs that do not exist yet are marked "to be named".
        candidate, and channel 0's registered view of the other count does not
        yet hold that ACT, so it issues a fifth in t+1.
      - serious
-     - Each channel exports a registered flag that it may activate in the
-       current cycle, which the other channel counts as an issued ACT in ECO
-       mode (ECO revision section of the specification).
+     - Each channel exports a flag that it may activate in the current cycle,
+       the OR of its entries' registered ACT flags, which the other channel
+       counts as an issued ACT in ECO mode (ECO revision section of the
+       specification).
      - none
      - ECO bench ``test=eco_window``: channel 0's third request swept from
        offset 5 to 14 after ACTs at T, T+4 and T+9, each checked against the

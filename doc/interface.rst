@@ -298,10 +298,10 @@ where the table says that the order is free.
      - at most four
    * - ECO revision, bit 8 set: three ACTs in the window and both channels
        wanting the fourth
-     - the channel that holds priority issues it; priority passes to the
-       other channel at the end of the cycle in which that ACT is on the
-       holder's PHY port, and the other channel issues its ACT once its
-       combined count is back at 3
+     - the channel that holds priority issues it; the priority flop names the
+       other channel at the end of the cycle in which the holder issues that
+       ACT, the other channel holds priority from the second cycle after it,
+       and it issues its ACT once its combined count is back at 3
    * - ECO revision, bit 8 set: three ACTs in the window, channel 1 alone
        wanting the fourth and issuing it in cycle t, channel 0 gaining an ACT
        candidate in cycle t
@@ -311,17 +311,17 @@ where the table says that the order is free.
    * - ECO revision, bit 8 set: both channels wanting ACTs over successive
        windows
      - at most four ACTs in every window; priority passes after every ACT of
-       its holder while the other channel wants one, so the two channels take
-       the last place in turn
+       its holder while the other channel holds a row miss, so the two
+       channels take the last place in turn
    * - ECO revision, bit 8 set: ACTs of both channels in one cycle
      - both issue when each combined count is at most 2, or when one channel
        holds priority at 3 and the other is at most 2; otherwise at most the
        priority holder issues
    * - ECO revision, bit 8 set: a core reset alone
-     - priority returns to channel 0 and both flags to 0; every window slot
-       starts at 63, so neither channel issues an ACT until its slots have
-       counted down; ``CONTROL`` keeps the bit, and the bundle copy that the
-       core waits for before ``l2_reqN_ready`` rises carries it
+     - priority returns to channel 0 and both may-activate flags to 0; every
+       window slot starts at 63, so neither channel issues an ACT until its
+       slots have counted down; ``CONTROL`` keeps the bit, and the bundle copy
+       that the core waits for before ``l2_reqN_ready`` rises carries it
    * - ECO revision, bit 8 set: an APB reset alone
      - ``CONTROL`` returns to 0x0000_0003 and the core leaves the shared
        window at the next handshake, together with the timing fields; the

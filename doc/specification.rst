@@ -623,15 +623,16 @@ base revision prepares for it in these ways.
 
 - Each channel's count of busy four-activate slots comes from flops.
 - Each channel registers a flag that it holds an ACT candidate. Nothing reads
-  it in the base revision, so synthesis removes the flop, and the ECO adds it
-  back beside the pick logic with the rest of its patch.
+  it in the base revision, so synthesis removes the flop. The ECO revision
+  takes the same fact from the entries' registered ACT flags instead, which
+  the base netlist keeps.
 - Bit 8 of ``CONTROL`` is reserved as the mode bit and crosses in the bundle.
 - Both channels' bank state sits at the centre line of the south band.
 - Spare gates are placed near the centre line and the APB registers after
   global placement.
 
-The rule that the ECO revision applies, and the registered may-activate flag
-that it needs, are described in the next section.
+The rule that the ECO revision applies, and the terms from flops that it
+reads, are described in the next section.
 
 ECO revision
 ------------
@@ -675,49 +676,60 @@ For channel N in cycle ``t``, with M the other channel:
        ``t - t_faw + 1`` to ``t - 1`` (all four after a core reset, until the
        starting value has counted down)
    * - may-activate flag ``may_N(t)``
-     - 1 when no refresh holds the queue of channel N in cycle ``t``
-       (``refresh_request`` was low in cycle ``t - 2``) and some bank of the
-       channel is closed, has a valid queue entry, has its activate timer and
-       both activate-to-activate timers clear, and passes the window rule
-       below for channel N
+     - 1 when some queue entry of channel N may issue an ACT in cycle ``t``
+       under the rules of Eligibility and the pick, with the window rule below
+       for channel N and the overdue and refresh rules included
    * - combined count ``C_N(t)``
      - ``own_N(t) + own_M(t - 1) + may_M(t - 1)``
    * - wants an ACT ``want_N(t)``
-     - 1 when channel N holds a valid queue entry on a closed bank and
-       ``refresh_request`` was low in cycle ``t - 1``
+     - 1 when channel N holds a valid queue entry whose row-hit bit is clear,
+       and ``refresh_request`` was low in cycle ``t - 1``
+   * - priority ``P(t)``
+     - the channel that the priority flop names in cycle ``t``
 
 With the mode bit set, the base condition "the four-activate window is clear"
 of an ACT in cycle ``t`` becomes: ``C_N(t)`` is at most 2, or ``C_N(t)`` is 3 and
-channel N holds priority in cycle ``t``. The flag is worked out one cycle
-ahead like the ready flags and is 1 in every cycle in which the channel issues
-an ACT. It does not look at predecessors, at the overdue rule or at whether a
-column command wins the pick, so it can also be 1 in a cycle without an ACT.
+``P(t - 1)`` is N. The channel that ``P(t - 1)`` names holds priority in cycle
+``t``.
 
-Priority sits in one flop at the centre line. It names channel 0 after a core
+Every term comes from flops. The eligibility of cycle ``t`` is worked out in
+cycle ``t - 1``, like the ready flags, and it reads ``own_M``, ``may_M`` and the
+priority flop as they stand in that cycle. The entries' ACT flags are
+registered that way, so ``may_N(t)`` is simply their OR in cycle ``t``. It is 1
+in every cycle in which the channel issues an ACT, and it can also be 1 in a
+cycle without one, for example while a column command wins the pick. The want
+term reads the entries' valid and row-hit flops, so a row miss on an open bank
+counts as wanting an ACT, because its PRE is followed by one. A request keeps
+wanting in the cycle after its ACT, until its row-hit bit is set.
+
+The priority flop sits at the centre line and names channel 0 after a core
 reset. At the end of a cycle ``t`` in which the mode bit is set and the channel
-without priority wants an ACT, priority passes to that channel if the PHY port
-of the channel holding it carries an ACT in cycle ``t`` (issued in ``t - 1``), or
-if the holder does not want an ACT. Priority does not move while the bit is
-clear, so it names channel 0 when the bit is first set after a core reset.
+that ``P(t)`` does not name wants an ACT, the flop changes to that channel if
+the channel that ``P(t)`` names issues an ACT in cycle ``t``, or does not want
+one. The flop does not change while the bit is clear, so it names channel 0
+when the bit is first set after a core reset.
 
-While both channels want ACTs, priority passes after every ACT of its holder,
-so two channels that keep competing for the last place take it in turn. A
-channel that alone wants ACTs takes priority one cycle after the other
-channel stops wanting, and then can use all four places.
+Cycle by cycle, if channel 0 holds priority in cycle ``t`` and issues an ACT
+while channel 1 wants one, ``P(t + 1)`` is channel 1 and channel 1 holds
+priority from cycle ``t + 2``. Channel 0 still holds it in cycle ``t + 1``,
+which matters only when its ACT of cycle ``t`` was not the last place. Two
+channels that keep competing for the last place therefore take it in turn. A
+channel that alone wants ACTs holds priority from the second cycle after the
+other channel stops wanting, and then can use all four places.
 
 The combined count never counts fewer ACTs than the two channels issued in
 cycles ``t - t_faw + 1`` to ``t - 1``. The other channel's ACTs up to ``t - 2``
 are in its count of cycle ``t - 1``, and its ACT of cycle ``t - 1`` is covered by
 its flag of that cycle. A single ACT at a combined count of at most 3 therefore
-makes at most four in the window. Two ACTs in one cycle need one channel at 2
-or less, because only one channel holds priority, so they also make at most
-four.
+makes at most four in the window. Both channels read the same flop value for
+cycle ``t``, so only one of them holds priority, and two ACTs in one cycle need
+one channel at 2 or less. They also make at most four.
 
 The rule is conservative in two ways. An ACT of the other channel holds a place
 in a channel's combined count for ``t_faw`` cycles after the cycle in which it
 issues, one cycle longer than the device needs. A flag without an ACT holds a
 place for every cycle that it lasts, for example while column commands win the
-other channel's pick or that channel is overdue.
+other channel's pick.
 
 For example, with ``t_faw`` 16, channel 0 issues ACTs in cycles 100 and 104 and
 channel 1 in cycle 102, so three ACTs are in the window from cycle 105 on.
@@ -725,21 +737,22 @@ Channel 1 holds priority and issues the fourth in cycle 110, and in the same
 cycle a request to a closed bank enters the queue of channel 0 at M3. In cycle
 111 channel 0 sees ``own_0(111) = 2``, ``own_1(110) = 1`` and
 ``may_1(110) = 1``, a combined count of 4, so it waits. Without the flag it
-would see 3 and could take a fifth place whenever it held priority. Priority
-passes to channel 0 at the end of cycle 111, when channel 1's port carries
-the ACT of cycle 110 and channel 0 wants one. If channel 1 wants no further
-ACT, channel 0 sees a combined count of 3 in cycle 116, when the ACT of cycle
-100 has left its own count, and its ACT can go then.
+would see 3 and could take a fifth place whenever it held priority. Channel 1's
+request still wants an ACT in cycle 111, because its row-hit bit is set at the
+end of that cycle. If channel 1 wants no further ACT, the flop changes to
+channel 0 at the end of cycle 112, channel 0 holds priority from cycle 114,
+and it sees a combined count of 3 in cycle 116, when the ACT of cycle 100 has
+left its own count. Its ACT can go then.
 
 Resets
 ~~~~~~
 
-A core reset alone sets priority to channel 0, clears both flags and starts
-every window slot at 63, so no ACT issues until the slots have counted down.
-The core copy of the bundle returns to its default with the bit clear, and the
-fresh copy that the core waits for before ``l2_req*_ready`` rises carries the
-bit again, so every request after the reset is scheduled with the shared
-window.
+A core reset alone sets the priority flop to channel 0, clears every entry and
+so both flags, and starts every window slot at 63, so no ACT issues until the
+slots have counted down. The core copy of the bundle returns to its default
+with the bit clear, and the fresh copy that the core waits for before
+``l2_req*_ready`` rises carries the bit again, so every request after the reset
+is scheduled with the shared window.
 
 A reset of the APB domain alone returns ``CONTROL`` to its default, so the
 core leaves the shared window at the next handshake, together with the timing
@@ -758,11 +771,14 @@ frozen layout allows.
   flags. The comparison is made twice from flops, once for a cycle without an
   own ACT and once with one, and the channel's own pick only selects between
   the two, so the loop gains no logic levels.
-- Each channel registers its may-activate flag beside the pick logic.
-- Each channel counts its busy slots from its four slot timers, and forms its
-  want term from its bank and queue flops. Neither needs a flop of its own.
+- Each channel counts its busy slots from its four slot timers, takes its
+  may-activate flag as the OR of its entries' ACT flags, and forms its want
+  term from its entries' valid and row-hit flops. None of them needs a flop of
+  its own.
 - The priority flop sits at the centre line between the two channels' bank
-  state.
+  state. Its input is worked out with and without the holder's issue, and the
+  issue selects between the two, as at every other state flop. Its output goes
+  straight to both channels' comparisons.
 - The mode bit needs no new cells. Its flops in ``CONTROL``, the holding
   register and the core copy are already in the base netlist, because the
   parameter crossing keeps its own hierarchy in synthesis, so the ECO only
@@ -770,8 +786,8 @@ frozen layout allows.
 
 Every input that crosses the centre line is a flop of the other channel or a
 function of that channel's flops alone, so neither channel's pick waits for the
-other's. The three new flops (two flags and the priority) join existing clock
-leaves and scan chains.
+other's. The one new flop, the priority, joins an existing clock leaf and scan
+chain.
 
 The shared window is a DRAM timing rule between two command streams, not an
 ordering or replay rule of the metadata protocol, so it has no Murphi model.

@@ -194,7 +194,7 @@ diff -ruN a/tb/kauri_sched_tb.sv b/tb/kauri_sched_tb.sv
      fork
        random_traffic_both(400);
        begin
-@@ -2576,6 +2607,432 @@
+@@ -2576,6 +2607,442 @@
      $display("FIGURE refresh_ack_wait_max %0d", longest);
    endtask
  
@@ -261,13 +261,20 @@ diff -ruN a/tb/kauri_sched_tb.sv b/tb/kauri_sched_tb.sv
 +    return text;
 +  endfunction
 +
-+  // Channel 0 activates in T and T + 4 and channel 1 in T + 9, so three ACTs
-+  // are in the window when channel 1 wants the fourth in T + 10. Channel 0's
-+  // third request is swept across that cycle. From T + 10 on it must wait
-+  // until its own ACT of T leaves the window (T + t_faw). Before that it takes
-+  // the place itself, in T + 9 together with channel 1's first, and channel
-+  // 1's second waits for T + t_faw + 1, because an ACT of the other channel
-+  // leaves the combined count one cycle late.
++  // Channel 0 activates in T and T + 4, channel 1's two requests can issue
++  // from T + 9, and channel 0's third request is swept from T + 5 to T + 14.
++  // Up to T + 8 channel 0 makes three ACTs in the window, and channel 1 takes
++  // the fourth place once priority has reached it. The flop changes at the end
++  // of the first cycle in which channel 1 wants an ACT and channel 0 no longer
++  // does, and it names the holder one cycle ahead, so that is T + 11, or
++  // T + 12 when channel 0's last ACT is in T + 8 and its row-hit bit is set in
++  // T + 10. In T + 9 both channels take a place with two in the window. In
++  // T + 10 channel 0 still holds priority and takes the fourth place before
++  // channel 1's second ACT. From T + 11 on channel 1 holds it and takes the
++  // fourth place, and channel 0 waits until its own ACT of T leaves the window
++  // (T + t_faw). Otherwise channel 1's second ACT waits for T + t_faw + 1,
++  // because an ACT of the other channel leaves the combined count one cycle
++  // late.
 +  task automatic fourth_place_sweep();
 +    longint origin;
 +    longint expected [2][3];
@@ -291,11 +298,14 @@ diff -ruN a/tb/kauri_sched_tb.sv b/tb/kauri_sched_tb.sv
 +      drain();
 +
 +      expected[0] = '{0, 4, offset};
-+      expected[1] = '{offset == 9 ? 9 : 10, longint'(params.t_faw) + 1, 0};
-+      if (offset >= 10) begin
++      expected[1] = '{offset == 8 ? 12 : 11, longint'(params.t_faw) + 1, 0};
++      if (offset == 9 || offset == 10) begin
++        expected[1][0] = 9;
++      end
++      if (offset >= 11) begin
 +        expected[0][2] = longint'(params.t_faw);
 +        expected[1][0] = 9;
-+        expected[1][1] = 10;
++        expected[1][1] = 11;
 +      end
 +      origin = window_monitor.activates[0][0];
 +      $display("channel 0 third request %0d cycles after its first: ACTs of channel 0 at%s, channel 1 at%s",
@@ -627,7 +637,7 @@ diff -ruN a/tb/kauri_sched_tb.sv b/tb/kauri_sched_tb.sv
    task automatic final_report();
      for (int channel = 0; channel < 2; channel++) begin
        if (channel == 0) begin
-@@ -2642,6 +3099,11 @@
+@@ -2642,6 +3109,11 @@
          "replay_order":  test_replay_order();
          "overdue":       test_overdue();
          "refresh":       test_refresh();

@@ -33,6 +33,8 @@ parser.add_argument("--period", type=int, default=1250, help="ps, for mapping th
 parser.add_argument("--work", required=True, help="folder for the mapped patch")
 parser.add_argument("--tie-high", nargs=2, default=["TIEHIx1_ASAP7_75t_L", "H"])
 parser.add_argument("--tie-low", nargs=2, default=["TIELOx1_ASAP7_75t_L", "L"])
+parser.add_argument("--prove-reuses", action="store_true",
+                    help="use a base net, a cover or a patch point only once z3 has proved it, else copy the gate")
 parser.add_argument("--trial", action="store_true",
                     help="write a patch whose endpoint proofs ran but did not all close, and list the open ones")
 parser.add_argument("--patch", required=True, help="Tcl patch for flow/eco.tcl")
@@ -917,11 +919,13 @@ class Patch:
         self.rewire_points(self.points, table, blocked)
 
         # Loads whose endpoints keep their base function take back the base net.
+        # The new registers are not in the patch yet, so this build differs
+        # wherever they matter, and proved points keep every load.
         needed = {key for key, place in base_endpoints.items()
                   if base_values.get(endpoint_net(base, place), 0) != eco_values.get(endpoint_net(eco, eco_endpoints[key]), 0)}
         design, values = self.build()
         differing = self.differing(design, values)
-        if differing:
+        if differing and not arguments.prove_reuses:
             kept = []
             for load, driver in self.rewired:
                 reach = self.reached_endpoints(design, load)
@@ -1006,18 +1010,52 @@ class Patch:
         return {net for net, targets in points.items() if any(len(claims[target]) > 1 for target, _ in targets)}
 
     def rewire_points(self, points, table, blocked):
+        # Points of one value share a copy, but each rewires its own base nets.
+        # Equal patterns are no proof, so proved points get a copy each.
         done = {}
         for net, targets in points.items():
             value = self.eco_values[net]
-            if value in done:
-                self.nets[net] = done[value]
-                continue
-            driver = self.copy(net, table, lambda candidate: candidate not in blocked)
-            done[value] = driver
+            if value in done and not arguments.prove_reuses:
+                driver = done[value]
+                self.nets[net] = driver
+            else:
+                driver = self.copy(net, table, lambda candidate: candidate not in blocked)
+                done[value] = driver
             for target, inverted in targets:
+                if arguments.prove_reuses and not self.point_proved(net, target, inverted):
+                    continue
                 load_driver = self.invert(driver, net) if inverted else driver
                 for load in base.loads.get(target, ()):
                     self.rewired.append((load, load_driver))
+
+    # A register output, macro output or input port of the same name in both
+    # netlists is one free point, which needs no proof.
+    @staticmethod
+    def free_point(design, net):
+        if net in design.inputs:
+            return ("port", design.inputs[net])
+        driver = design.driver.get(net)
+        if driver is None or (design.netlist.instances[driver[0]][0], driver[1]) in functions:
+            return None
+        return free_key(design, driver[0], driver[1])
+
+    # A point's base net must equal the ECO net with the enables at their
+    # reset values. A point behind the pick has cones too deep for z3's time,
+    # so only a refuted one is left out, and the endpoint proofs judge the rest.
+    def point_proved(self, net, target, inverted):
+        record = ("point", net, target, inverted)
+        if record not in self.proofs and time.time() < self.deadline:
+            a = self.solver.symbol("e", eco, net)
+            b = self.solver.symbol(self.table_tag, base, target)
+            support = self.solver.supports[("e", net)] | self.solver.supports[(self.table_tag, target)]
+            held = " ".join(f"(= {self.solver.free(key)} {'true' if value else 'false'})"
+                            for key, value in enabled_off.items())
+            result = self.solver.check(f"(and {held} ({'=' if inverted else 'xor'} {a} {b}))", support)
+            if isinstance(result, dict):
+                self.counterexamples.append(result)
+            if result != "unknown":
+                self.proofs[record] = result is None
+        return self.proofs.get(record) is not False
 
     def table(self, design, values):
         self.table_design = design
@@ -1065,7 +1103,10 @@ class Patch:
             # on, so it never stands for the same names in another netlist.
             decision = (net, candidate, inverted)
             record = (self.table_design.serial, net, candidate, inverted)
-            if record not in self.proofs and not active(value, self.patterns.width, arguments.activity) \
+            if record not in self.proofs and not inverted and self.free_point(eco, net) is not None \
+                    and self.free_point(eco, net) == self.free_point(self.table_design, candidate):
+                self.proofs[record] = True
+            if record not in self.proofs and (arguments.prove_reuses or not active(value, self.patterns.width, arguments.activity)) \
                     and time.time() < self.deadline:
                 result = self.solver.differ(("e", eco, net), (self.table_tag, self.table_design, candidate), inverted)
                 if isinstance(result, dict):
@@ -1074,6 +1115,8 @@ class Patch:
                     continue
                 if result is None:
                     self.proofs[record] = True
+            if arguments.prove_reuses and self.proofs.get(record) is not True:
+                continue
             self.decisions.append(decision)
             # A net of the patch itself is reused as such, never as a base net.
             target = ("new" if candidate.startswith("eco_") else "base", candidate)
@@ -1155,6 +1198,11 @@ class Patch:
         target = self.eco_values[net] ^ flip
         outside = mask ^ target
         outside_bits = outside & 0xFFFFFFFFFFFFFFFF
+        # A tree that is 0 (an AND tree 1) in none of the first 64 patterns is copied gate by gate.
+        # Nearly every base net passes the pattern test against it, so the search takes hours and
+        # its covers are the ones that the proofs refute.
+        if not outside_bits:
+            return None
         found = []
         for low, value, nets in self.signatures:
             for polarity in (0, mask):
@@ -1180,6 +1228,8 @@ class Patch:
         for size, candidate, inverted, covered in found:
             if len(left & set(covered)) < 2:
                 continue
+            if arguments.prove_reuses and not self.cover_proved(master, candidate, inverted, [leaves[index] for index in covered]):
+                continue
             left -= set(covered)
             node = ("new" if candidate.startswith("eco_") else "base", candidate)
             terms.append(self.gate("$_NOT_", [node]) if inverted else node)
@@ -1190,6 +1240,23 @@ class Patch:
         terms += [self.copy(leaves[index], table, allowed) for index in sorted(left)]
         self.covers += 1
         return self.tree(master, terms)
+
+    def cover_proved(self, master, candidate, inverted, leaves):
+        record = ("cover", self.table_design.serial, master, candidate, inverted, tuple(leaves))
+        if record not in self.proofs and time.time() < self.deadline:
+            node = self.solver.symbol(self.table_tag, self.table_design, candidate)
+            node = f"(not {node})" if inverted else node
+            terms = [self.solver.symbol("e", eco, leaf) for leaf in leaves]
+            support = set(self.solver.supports[(self.table_tag, candidate)])
+            for leaf in leaves:
+                support |= self.solver.supports[("e", leaf)]
+            operator = "and" if master == "$_AND_" else "or"
+            result = self.solver.check(f"(xor {node} ({operator} {' '.join(terms)}))", support)
+            if isinstance(result, dict):
+                self.counterexamples.append(result)
+            if result != "unknown":
+                self.proofs[record] = result is None
+        return self.proofs.get(record) is True
 
     def build(self):
         """The base netlist with the patch applied, and its values."""
@@ -1267,6 +1334,9 @@ class Patch:
 # endpoint whose cone the patch changed, or which the ECO's new logic
 # reaches, is proved. A counterexample goes into the patterns and the next
 # round starts over. A proof that times out leaves the patch unproved.
+# With --prove-reuses every base net, cover and point is proved by z3 before
+# the patch uses it, and a round goes on to its endpoint proofs although z3
+# refuted some candidates. Those patterns only sharpen the next round.
 def same_cone(design, net, memo):
     """True when the net has in the design exactly the cone that it has in the base."""
     stack = [net]
@@ -1328,7 +1398,10 @@ while round_number < arguments.rounds and time.time() - started < arguments.time
         f"{len(patch.gates)} gates ({', '.join(f'{count} for {phase}' for phase, count in patch.phases.items())}), "
         f"{len(patch.rare)} rare nets, {len(patch.whole)} endpoints copied whole, {len(patch.left)} still differ")
 
-    found = list(patch.counterexamples)
+    # A patch of proved reuses alone goes on to its endpoint proofs, and the
+    # patterns of the reuses that z3 refuted only serve the next round.
+    refuted = list(patch.counterexamples)
+    found = [] if arguments.prove_reuses else list(refuted)
     for net in sorted(patch.rare - justified):
         justified.add(net)
         value = eco_values[net]
@@ -1336,11 +1409,17 @@ while round_number < arguments.rounds and time.time() - started < arguments.time
         pattern = solver.justify("e", eco, net, 1 if ones < patterns.width - ones else 0)
         if isinstance(pattern, dict):
             found.append(pattern)
-    if found:
+    setting = len(found) - (0 if arguments.prove_reuses else len(refuted))
+    if arguments.prove_reuses:
+        found += refuted
+    if setting or (found and not arguments.prove_reuses):
         patterns.extra += found
         solver.close()
-        log(f"round {round_number}: {len(found)} patterns that set rare nets")
+        log(f"round {round_number}: {len(refuted)} reuses refuted by z3, {setting} patterns that set rare nets")
         continue
+    if refuted:
+        patterns.extra += refuted
+        log(f"round {round_number}: {len(refuted)} reuses refuted by z3 and left out of the patch")
 
     # Endpoints
     # Every endpoint whose cone the patch changed, or which the ECO's new
@@ -1357,8 +1436,10 @@ while round_number < arguments.rounds and time.time() - started < arguments.time
     pairs = [(("e", eco, endpoint_net(eco, eco_endpoints[key])),
               ("p", design, endpoint_net(design, base_endpoints.get(key, eco_endpoints[key])))) for key in checked]
     started_proof = time.time()
-    verdict, found, _ = abc_prove(pairs, arguments.proof_time)
+    verdict, found, failing = abc_prove(pairs, arguments.proof_time)
     log(f"round {round_number}: {len(checked)} endpoints, {verdict} by ABC in {time.time() - started_proof:.0f} s")
+    if failing:
+        log(f"round {round_number}: differing endpoints {' '.join(sorted(':'.join(checked[index][1:]) for index in failing)[:12])}")
     solver.close()
     if verdict == "proved":
         closed = True

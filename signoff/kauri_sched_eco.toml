@@ -15,7 +15,7 @@ odb = "build/eco/flow/final/kauri_sched.odb"
 gds = "build/eco/flow/final/kauri_sched.gds"
 
 # Frozen against the base revision's final database
-# The ECO adds three registers on existing clock leaves, takes the fill out
+# The ECO adds one register on an existing clock leaf, takes the fill out
 # of its placement region (the final stage fills it again) and removes the
 # base gates whose every load the patch took over. Those gates depend on the
 # base database: flow/eco_patch.py lists them in its report
@@ -25,12 +25,10 @@ gds = "build/eco/flow/final/kauri_sched.gds"
 start = "build/flow/final/kauri_sched.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
-    "channel0.act_candidate*",
-    "channel0.banks.other_candidate*",
     "priority_channel*",
     "FILLER_*",
 ]
-reason = "the ECO revision's three new registers join existing clock leaves, and the fill inside the patch's placement region is removed and placed again"
+reason = "the ECO revision's new register joins an existing clock leaf, and the fill inside the patch's placement region is removed and placed again"
 
 # Macros, with plain models in place of the kit's
 [[macro]]
