@@ -938,19 +938,24 @@ class Patch:
         # Endpoints that still differ may read the old function through base
         # nets that the first points do not feed. Inside their cones, ECO nets
         # behind the first points get a second chance to be points.
+        # The walk goes on through the logic behind the first points, because
+        # synthesis can copy a point's logic into the gates that merge it with
+        # other terms (the window OR folded into each bank's OA31). Such a copy
+        # sits beside the point, and only the merged nets behind the point
+        # lead to it. Nets behind the points stay out of the targets.
         differing = self.differing(design, values)
         if differing:
             cone = set()
             pending = [endpoint_net(base, base_endpoints[key]) for key in differing if key in base_endpoints]
             while pending:
                 net = pending.pop()
-                if net is None or net in cone or net in blocked:
+                if net is None or net in cone:
                     continue
                 cone.add(net)
                 if net in base.driver and base.master_of(net) in logic_masters:
                     pending += base.fanin(net)
             claimed = {target for targets in self.points.values() for target, _ in targets}
-            local = {value: [net for net in nets if net in cone and net not in claimed]
+            local = {value: [net for net in nets if net in cone and net not in claimed and net not in blocked]
                      for value, nets in table.items()}
             local = {value: nets for value, nets in local.items() if nets}
             second = {}
