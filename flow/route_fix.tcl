@@ -56,6 +56,16 @@ global_route -start_incremental
 source [file join [file dirname [info script]] useful_skew.tcl]
 timing_summary "skewed"
 
+# Slew and load
+# The route left 1,285 pins over the Liberty's 320 ps at SS and the scan
+# enable's clock gate pins over it at TT and FF (runs/13). Case analysis holds
+# scan_en and test_mode at 0, which hides their nets from repair_design, so
+# it is lifted for this step as in flow/groute.tcl.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+timing_summary "slew repaired"
+
 unset_dont_use [get_lib_cells HB*]
 repair_timing -hold -hold_margin 2 -max_buffer_percent 1 -verbose
 apply_dont_use
