@@ -37,3 +37,8 @@ cts_08,13_routed_fourth_pass.rst,07d13ef (rebuild of e7e85d1's flow),24,clock tr
 groute_07,13_routed_fourth_pass.rst,07d13ef (rebuild of e7e85d1's flow),24,global route (M2/M3/M4 at 0.45/0.35/0.25),72054,63765,-0.0629,-5.8838,-0.0333,0.0050,0,not routed,19727,0.54,0.181
 groute_07_skew,13_routed_fourth_pass.rst,2090754 (flow/useful_skew.tcl on groute_07; global route again without repair),24,global route with useful skew (trial),72054,63765,-0.0495,-2.7432,,-0.0109,not run,not routed,,,
 droute_07,13_routed_fourth_pass.rst,07d13ef (rebuild of e7e85d1's flow),24,detailed route (unbounded; 64 iterations),72054,63765,-0.0938,-7.0684,,-0.0007,0,38080 / 7796 / 6775 / 198 / 9 then 4 router violations,,,
+place_09,14_spaced_floorplan_route.rst,2c4d072 (data macros 0.48 um apart),24,detailed placement,72054,63765,-0.0011,-0.0011,0.0580,not run,0,not routed,19321,0.53,
+cts_09,14_spaced_floorplan_route.rst,2c4d072 (data macros 0.48 um apart),24,clock tree (stopped in hold repair: balance moved nine gates onto one trunk buffer),72054,63765,,,,-0.0765 during repair,not run,not routed,,,
+cts_10,14_spaced_floorplan_route.rst,fec5011 (one moved gate a buffer),24,clock tree (sized gates; shift-mode hold),72054,63765,-0.0489,-2.1060,0.0096,0.0050,not run,not routed,19691,0.54,
+groute_08,14_spaced_floorplan_route.rst,fec5011 (one moved gate a buffer),24,global route (M2/M3/M4 at 0.45/0.35/0.25),72054,63765,-0.0430,-3.5992,-0.0180,0.0050,0,not routed,19729,0.54,0.178
+droute_08,14_spaced_floorplan_route.rst,fec5011 (one moved gate a buffer),24,detailed route (unbounded; converged after iteration 7),72054,63765,,,,,0,38895 / 8157 / 7124 / 199 / 19 / 1 / 1 / 0 router violations,,,

@@ -10,14 +10,14 @@ at 800 MHz with 12 SRAM macros.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the signal wires of the fourth pass's detailed route
-(runs/13), which ended with four violations after 64 iterations: M2 blue, M3
-red, M4 green, M5 amber, M6 purple and M7 teal, with the M8/M9 supply mesh
-left out. The metadata macros fill the two north corners, the lookup logic
-and miss buffer lie between them, and the two channels' queues, ready flags,
-bank state and pick logic fill the south band above the PHY pins, with the
-APB registers and parameter crossing at the east edge. `doc/layout.png` is
-written by `scripts/route_image.py`.
+The picture shows the signal wires of the fourth pass's detailed route on the spaced data macros
+(runs/14), which converged with no violation: M2 blue, M3 red, M4 green, M5
+amber, M6 purple and M7 teal, with the M8/M9 supply mesh left out. The
+metadata macros fill the two north corners, the lookup logic and miss buffer
+lie between them, and the two channels' queues, ready flags, bank state and
+pick logic fill the south band above the PHY pins, with the APB registers and
+parameter crossing at the east edge. `doc/layout.png` is written by
+`scripts/route_image.py`.
 
 ## Status
 
@@ -26,29 +26,29 @@ ended **SIGNOFF FAIL** on the build of commit 0ea6d59, the third pass, whose
 detailed route was bounded at two iterations and left 32,218 violations in
 the router's count.
 
-The fourth pass (commit e7e85d1, runs/12) changes placement, the clock tree
-and the global route at the causes that runs/10 showed. Built again at
-commit 07d13ef (runs/13), it gave the same figures at every stage, and its
-unbounded detailed route came down to 198 violations after iteration 3
-(2 h 56 min on 13 threads) and to 4 at iteration 7. Those four stayed to the
-end of the router's 64 iterations (3 h 41 min), so the stage stopped on them.
-They are one pin of each upper data macro, which stands within the M4
-wide-metal spacing of the abutted macro below, and no route can clear them.
-Commit e65d474 leaves 0.48 um between the stacked macros. On that route,
-before its post-route fixes, `signoff run --only slack` read setup -93.8 ps
-at SS (351 endpoints: 139 in the loop, 204 at the ports), hold -1.2 ps at
-worst, removal met, and slew still over on 1,285 pins (runs/13). The route of that
-floorplan, the post-route fixes, the views and a whole sign-off run of the
-fourth pass are still to come. Its figures by stage, at SS in `func`
-(placement and tree on placement parasitics, global route on its own):
+The fourth pass (runs/12, runs/13) changes placement, the clock tree and the
+global route at the causes that runs/10 showed. Its route on the abutted data
+macros (runs/13) came down to four violations, one pin of each upper data
+macro within the M4 wide-metal spacing of the macro below. Commit e65d474
+leaves 0.48 um between the stacked macros, and commit fec5011 stops the clock
+balance from loading one trunk buffer with several moved gates, which had
+made the first tree on that floorplan 62 ps later at its latest register
+(runs/14). On that floorplan the unbounded detailed route converged with no
+violation after eight iterations (2 h 59 min on 13 threads, runs/14). The
+post-route fixes, the views and a whole sign-off run of that route are still
+to come.
 
-| Stage | Third pass (runs/09, runs/11) | Fourth pass (runs/12) |
-|---|---|---|
-| detailed placement, WNS / loop | -7.2 ps / -3.3 ps | -0.5 ps (a port budget) / +54.4 ps |
-| clock tree after repair, WNS / TNS / loop / hold | -41.2 ps / -8.5 ns / -31.9 ps / +4.1 ps | -44.1 ps / -2.5 ns / -0.9 ps / +4.8 ps |
-| global route after repair, WNS / TNS / loop / hold | -113.4 ps / -62.5 ns / -75.1 ps / +4.9 ps | -62.9 ps / -5.9 ns / -33.3 ps / +5.0 ps |
-| global route overflow, adjustment on M2 / M3 / M4 / above | none at 0.15 flat | none at 0.45 / 0.35 / 0.25 / 0.15 |
-| detailed route, violations after iterations 0 / 1 / 2 / 3 / 4 / last | 76,200 / 32,218 / 31,570 / stopped | 38,080 / 7,796 / 6,775 / 198 / 9 / 4 (runs/13) |
+Figures by stage, at SS in `func` (placement and tree on placement
+parasitics, global route on its own):
+
+| Stage | Third pass (runs/09, runs/11) | Fourth pass, abutted macros (runs/12, runs/13) | Fourth pass, spaced macros (runs/14) |
+|---|---|---|---|
+| detailed placement, WNS / loop | -7.2 ps / -3.3 ps | -0.5 ps (a port budget) / +54.4 ps | -1.1 ps / +58.0 ps |
+| clock tree after repair, WNS / TNS / loop / hold | -41.2 ps / -8.5 ns / -31.9 ps / +4.1 ps | -44.1 ps / -2.5 ns / -0.9 ps / +4.8 ps | -48.9 ps / -2.1 ns / +9.6 ps / +5.0 ps |
+| loop skew after the tree (`scripts/clock_tree_report.tcl`, limit 20 ps) | not measured | 70.7 ps | 53.0 ps |
+| global route after repair, WNS / TNS / loop / hold | -113.4 ps / -62.5 ns / -75.1 ps / +4.9 ps | -62.9 ps / -5.9 ns / -33.3 ps / +5.0 ps | -43.0 ps / -3.6 ns / -18.0 ps / +5.0 ps |
+| global route overflow, adjustment on M2 / M3 / M4 / above | none at 0.15 flat | none at 0.45 / 0.35 / 0.25 / 0.15 | none at 0.45 / 0.35 / 0.25 / 0.15 |
+| detailed route, violations after iterations 0 / 1 / 2 / 3 / 4 / last | 76,200 / 32,218 / 31,570 / stopped | 38,080 / 7,796 / 6,775 / 198 / 9 / 4 | 38,895 / 8,157 / 7,124 / 199 / 19 / 0 after iteration 7 |
 
 The last whole run's checks, from `signoff/excerpt.md` (generated from its report):
 
@@ -64,18 +64,15 @@ The last whole run's checks, from `signoff/excerpt.md` (generated from its repor
 - Not applicable: frozen, antenna (the kit has no antenna rules), rebuilt,
   levels, faults, record (21 figures written to `runs/signoff.csv`).
 
-The balancing step of runs/11 and the fourth pass's changes are described in
-runs/11 and runs/12. The picture above is still the third pass's GDS.
-
 Figures below come from the whole sign-off run of runs/10 on the build of
 commit 0ea6d59, unless the row names another run.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
 | Core clock 800 MHz at SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | `func` setup WNS -162.6 ps at SS (1,629 endpoints, TNS -57.25 ns), +48.7 ps at TT, +100.5 ps at FF; `shift` setup +1,007 ps at SS | sign-off, runs/10 | open |
-| One-cycle command-selection loop | worst path at SS `channel0.queue.entry_bank[34]` to `channel0.entry_other_ready[18]`, -162.6 ps; fourth pass -0.9 ps after the tree and -33.3 ps at the global route (runs/12) | sign-off, runs/10; runs/12 | open |
+| One-cycle command-selection loop | worst path at SS `channel0.queue.entry_bank[34]` to `channel0.entry_other_ready[18]`, -162.6 ps; fourth pass on spaced macros +9.6 ps after the tree and -18.0 ps at the global route (runs/14); on abutted macros -93.8 ps on the route before its fixes (runs/13) | sign-off, runs/10; runs/13; runs/14 | open |
 | Hold 8 ps at SS and FF (uncertainty in the SDC) | -17.6 ps at SS, -8.5 ps at FF in `func`, 8 endpoints on `scan_in[5]`; `shift` removal -32.7 ps on `presetn` | sign-off, runs/10 | open |
-| Clock skew on the loop, at most 20 ps (loop budget) | 70.7 ps adverse on the loop's paths after the fourth pass's tree, placement parasitics; spread over all registers 122.6 ps, reported only (the specification now limits the loop's paths alone); runs/10's sign-off read 113.5 ps (`clock_skew_ns`) | `scripts/clock_tree_report.tcl`, runs/13; sign-off, runs/10 | open: queue entries clock up to 70 ps after the ready flags |
+| Clock skew on the loop, at most 20 ps (loop budget) | 53.0 ps adverse on the loop's paths after the tree of the spaced macros (runs/14), 70.7 ps on the abutted macros' tree and 86.3 ps on their route (runs/13), all from `scripts/clock_tree_report.tcl`; spread over all registers 109.5 ps, reported only; runs/10's sign-off read 113.5 ps (`clock_skew_ns`) | `scripts/clock_tree_report.tcl`, runs/13, runs/14; sign-off, runs/10 | open: queue entries clock up to 50 ps after the ready flags |
 | Clock slew | 160.5 ps at TT on 3,335 of 10,246 clock pins, limit 60 ps; the fourth pass sizes the gates to 60 ps at SS (runs/12) | sign-off `clocks`, runs/10 | open: gate-driven nets, fix not yet measured |
 | Static IR drop at most 3% per rail | VDD 2.91% (18.4 mV), VSS 2.47% (15.5 mV), fed at the M9 pins | sign-off `ir` | met |
 | Power on the sustained workload at SS | 62.4 mW, of it 51.0 mW in the macros at the specification's macro powers | sign-off `power` | reported |
@@ -84,7 +81,7 @@ commit 0ea6d59, unless the row names another run.
 | Writes in one 2 KB page / alternating pages | 1000 / 500 permille | sign-off `bench` | met (rates stated in the specification) |
 | Outline about 1.3:1 at 52% starting utilization | die 221.40 x 171.18 um (1.293), 52.4% at the start, 54.1% final | `make targets`, sign-off `placement` | met |
 | SLVT at most 32% of cells | 7.9% of 75,620 cells; fourth pass 18.1% of 76,619 after the global route (`scripts/vt_share.tcl`, runs/12) | `make targets` | met |
-| Signal routing on M1 to M7 | 76,508 routed nets, none above M7; bounded route with 32,218 router violations left; fourth pass 7,796 after the second iteration of an unbounded route (runs/12) | `make targets`, runs/10; runs/12 | open: no clean route |
+| Signal routing on M1 to M7 | fourth pass on the spaced data macros: detailed route converged with no violation after iteration 7 (runs/14); runs/10's bounded route left 32,218 router violations | `make droute`, runs/14; runs/10 | open: post-route fixes and the sign-off's routing, DRC and LVS checks not yet run on it |
 | About 50,000 cells, `QUEUE_DEPTH` 24 to 48 | 72,033 cells (63,744 logic, 10,246 flops) at depth 24 | sign-off `size` | open: 44% above the estimate, inside the 100,000 limit |
 | Scan: full, 15 chains on `clk`, one on `pclk` | shift simulation through every chain passes on the final netlist | `make scan-sim`, runs/10 | met |
 | No control output unknown after reset (four-state) | passes | `make xprop-sim` | met |
@@ -95,31 +92,35 @@ commit 0ea6d59, unless the row names another run.
 Closed so far: the specification, interface, review table (R1 to R17),
 protocol models, reference model, full-size RTL, testbench, the flow to a
 routed GDS and the hand-off views, the first whole sign-off run in both modes,
-the project's own checks, the directed R13 case, and the ECO revision's
-function (specification section, RTL, model and bench patches in `eco/`,
-12 runs passing on the patched copy). Open: a detailed route with no
-violation (the fourth pass's ended with four at the stacked data macros), setup
-timing (the command-selection loop above all), clock skew, the fourth pass's
-fixes for clock slew, tie slew, shift removal and port hold, which no whole
-run has measured yet, the ECO revision's layout and sign-off, the hand-off
-views of both revisions and the release.
+the project's own checks, the directed R13 case, a detailed route with no
+violation (runs/14), and the ECO revision's function (specification section,
+RTL, model and bench patches in `eco/`, 12 runs passing on the patched copy)
+with a functional patch that ABC proves on a global-route netlist (runs/14).
+Open: setup timing (the command-selection loop and the `blocked` input above
+all), clock skew on the loop, the post-route fixes and a whole sign-off run of
+the converged route, which is to measure the fourth pass's fixes for clock
+slew, tie slew, shift removal and port hold, the ECO revision's layout and
+sign-off, the hand-off views of both revisions and the release.
 
 Known weaknesses:
-- The fourth pass's detailed route ends with four M4 spacing violations at
-  the stacked data macros, which the 0.48 um gap of commit e65d474 is meant
-  to remove; that floorplan has not been routed (runs/13).
+- The converged route of runs/14 has not been through the post-route fixes,
+  the views or the sign-off, so its DRC, LVS, timing and slew are not
+  measured.
 - Setup on the route is -93.8 ps before the post-route fixes. Most misses
   are the loop's ready flags, whose launch registers under the queue's clock
   gates arrive up to 86 ps late, and the `blocked` input, whose select
   synthesis has merged into the eligibility logic (runs/13).
-- The layout ECO's functional patch does not close and is over the 400-cell
-  limit (runs/13).
+- The layout ECO's functional patch does not close. With the ECO revision's
+  terms now read from flops, ABC finds no difference left on channel 0,
+  while channel 1's activate flags still differ, because the base netlist folds its window
+  into per-bank gates (runs/14).
 - The command-selection loop loses about 32 ps between the tree and the
   global route (runs/12).
 - The clock gates' clock pins arrive 50 to 150 ps before the registers that
   drive their enables (runs/07).
-- `flow/route_fix.tcl` has run on a third-pass database up to its setup
-  repair only; its incremental reroute has not been run to the end.
+- `flow/route_fix.tcl` reached its incremental reroute on the abutted
+  macros' route (runs/13) and has never run to its end. Its slew repair,
+  added after that run, has not run at all.
 - Mutant survivors: a stuck-at-0 on a high tag bit (tag bits that
   ``A[33:29]`` feed are always zero under the port rule, so no legal run can
   set it), a stuck reset in the queue-empty logic (the synchronizer always
