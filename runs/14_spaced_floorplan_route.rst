@@ -181,6 +181,48 @@ A final database and GDS were made from the route in a scratch folder with
 ``flow/finish.tcl`` and ``scripts/stream_gds.py`` (4 minutes together), and
 ``doc/layout.png`` was drawn from that GDS by ``scripts/route_image.py``.
 
+Timing on the route
+-------------------
+
+``flow/route_fix.tcl`` (``make fix THREADS=10``) extracted the route and read,
+before any fix::
+
+    route_fix: routed setup -84.9 ps, TNS -10420.7 ps, hold -0.5 ps
+
+That is 8.9 ps better than the abutted macros' route of runs/13 (-93.8 ps)
+at a larger TNS (-7.07 ns there). By class, ``scripts/endpoint_classes.tcl``
+on the same extracted wiring (two threads)::
+
+    endpoint_classes: parasitics from routed SPEF, 550 failing endpoints
+    class     endpoints   worst ps      TNS ps  worst path
+    loop            280      -84.9     -6773.0  channel1.queue.entry_bank[15]$_DFF_P_/QN to channel1.entry_access_ready[17]$_SDFF_PN0_/D
+    macro             5       -4.8       -11.9  misses/payload[5].channel$_SDFF_PP0_/QN to channel1.lookup/data_way[0].data_memory.memory/wd_in[8]
+    port            190      -52.8     -2605.5  phy0_blocked to channel0.queue.entry_activated[11]$_SDFF_PP0_/D
+    other            75      -65.6      -964.3  channel1.lookup/insert_bank[2]$_SDFF_PP0_/QN to channel1.entry_access_ready[0]$_SDFF_PN0_/D
+
+and ``scripts/clock_tree_report.tcl`` on it::
+
+    INFO register_skew clk 118.9 ps at the registers, limit -
+    FAIL loop_skew 85.7 ps worst adverse on 936 loop paths of the 3000 worst clk endpoints
+         (774 adverse), channel1.queue.next[0].entry_next[2].valid_kept$_SDFF_PN0_/CLK to
+         channel1.queue.fields[13].field_gate.gate_cell/CLK, limit 20
+
+The loop's worst paths still start at the queue entries' fields under their
+clock gates, and the skew that the tree left at 53 ps grew to 86 ps on the
+routed clock nets, as on the abutted macros. The routed macro class is small
+again (5 endpoints). The fix stage's useful-skew step then went wrong on this route::
+
+    useful_skew: 547 failing registers, 220 later by 127 delay cells, 327 without room
+    route_fix: skewed setup -1151.4 ps, TNS -22860.1 ps, hold -30.3 ps
+
+On the abutted macros' route the same step took TNS from -7.07 to -4.60 ns
+(runs/13). The nets that the step splits lose their extracted parasitics, and
+the repair that follows warns that none are estimated (EST-0027), so the
+figure may come from nets without wiring, but the cause has not been traced.
+Until it is, the step's result cannot be trusted. The slew, hold and setup
+repair and the incremental reroute after it were still running when this
+record was written, so the stage has no figure after its fixes.
+
 ECO revision's terms from flops
 -------------------------------
 

@@ -69,8 +69,8 @@ commit 0ea6d59, unless the row names another run.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Core clock 800 MHz at SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | `func` setup WNS -162.6 ps at SS (1,629 endpoints, TNS -57.25 ns), +48.7 ps at TT, +100.5 ps at FF; `shift` setup +1,007 ps at SS | sign-off, runs/10 | open |
-| One-cycle command-selection loop | worst path at SS `channel0.queue.entry_bank[34]` to `channel0.entry_other_ready[18]`, -162.6 ps; fourth pass on spaced macros +9.6 ps after the tree and -18.0 ps at the global route (runs/14); on abutted macros -93.8 ps on the route before its fixes (runs/13) | sign-off, runs/10; runs/13; runs/14 | open |
+| Core clock 800 MHz at SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | `func` setup WNS -162.6 ps at SS (1,629 endpoints, TNS -57.25 ns), +48.7 ps at TT, +100.5 ps at FF; `shift` setup +1,007 ps at SS; fourth pass's converged route -84.9 ps at SS before its fixes, TNS -10.42 ns (`flow/route_fix.tcl`, runs/14) | sign-off, runs/10 | open |
+| One-cycle command-selection loop | worst path at SS `channel0.queue.entry_bank[34]` to `channel0.entry_other_ready[18]`, -162.6 ps; fourth pass on spaced macros +9.6 ps after the tree and -18.0 ps at the global route and -84.9 ps on the extracted route before its fixes (runs/14); on abutted macros -93.8 ps on the route before its fixes (runs/13) | sign-off, runs/10; runs/13; runs/14 | open |
 | Hold 8 ps at SS and FF (uncertainty in the SDC) | -17.6 ps at SS, -8.5 ps at FF in `func`, 8 endpoints on `scan_in[5]`; `shift` removal -32.7 ps on `presetn` | sign-off, runs/10 | open |
 | Clock skew on the loop, at most 20 ps (loop budget) | 53.0 ps adverse on the loop's paths after the tree of the spaced macros (runs/14), 70.7 ps on the abutted macros' tree and 86.3 ps on their route (runs/13), all from `scripts/clock_tree_report.tcl`; spread over all registers 109.5 ps, reported only; runs/10's sign-off read 113.5 ps (`clock_skew_ns`) | `scripts/clock_tree_report.tcl`, runs/13, runs/14; sign-off, runs/10 | open: queue entries clock up to 50 ps after the ready flags |
 | Clock slew | 160.5 ps at TT on 3,335 of 10,246 clock pins, limit 60 ps; the fourth pass sizes the gates to 60 ps at SS (runs/12) | sign-off `clocks`, runs/10 | open: gate-driven nets, fix not yet measured |
@@ -118,9 +118,10 @@ Known weaknesses:
   global route (runs/12).
 - The clock gates' clock pins arrive 50 to 150 ps before the registers that
   drive their enables (runs/07).
-- `flow/route_fix.tcl` reached its incremental reroute on the abutted
-  macros' route (runs/13) and has never run to its end. Its slew repair,
-  added after that run, has not run at all.
+- `flow/route_fix.tcl` has never run to its end. On the converged route its
+  useful-skew step read setup -1,151.4 ps after its edits, against -84.9 ps
+  before them, which is not explained yet (runs/14); on the abutted macros'
+  route the same step had improved TNS (runs/13).
 - Mutant survivors: a stuck-at-0 on a high tag bit (tag bits that
   ``A[33:29]`` feed are always zero under the port rule, so no legal run can
   set it), a stuck reset in the queue-empty logic (the synchronizer always
