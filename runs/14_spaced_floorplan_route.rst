@@ -216,10 +216,16 @@ again (5 endpoints). The fix stage's useful-skew step then went wrong on this ro
     route_fix: skewed setup -1151.4 ps, TNS -22860.1 ps, hold -30.3 ps
 
 On the abutted macros' route the same step took TNS from -7.07 to -4.60 ns
-(runs/13). The nets that the step splits lose their extracted parasitics, and
-the repair that follows warns that none are estimated (EST-0027), so the
-figure may come from nets without wiring, but the cause has not been traced.
-Until it is, the step's result cannot be trusted. The slew, hold and setup
+(runs/13). The step was run again in a session of its own on the same
+database and SPEF. There, too, the worst-slack query read -1,151.45 ps after
+the step, but ``report_checks`` found no such path: its worst setup path at
+SS was still ``channel1.queue.entry_bank[15]`` to
+``channel1.entry_access_ready[17]`` at -86.5 ps (-84.9 ps before the step),
+FF read +108.0 ps, and no other path group failed. So the worst-slack query
+and the path report disagree once the step has split the leaf nets, whose
+extracted parasitics are then gone. The repair that follows reads the query,
+and its result cannot be trusted until the two agree. The cause has not been
+traced further. The slew, hold and setup
 repair and the incremental reroute after it were still running when this
 record was written, so the stage has no figure after its fixes.
 

@@ -42,4 +42,4 @@ cts_09,14_spaced_floorplan_route.rst,2c4d072 (data macros 0.48 um apart),24,cloc
 cts_10,14_spaced_floorplan_route.rst,fec5011 (one moved gate a buffer),24,clock tree (sized gates; shift-mode hold),72054,63765,-0.0489,-2.1060,0.0096,0.0050,not run,not routed,19691,0.54,
 groute_08,14_spaced_floorplan_route.rst,fec5011 (one moved gate a buffer),24,global route (M2/M3/M4 at 0.45/0.35/0.25),72054,63765,-0.0430,-3.5992,-0.0180,0.0050,0,not routed,19729,0.54,0.178
 droute_08,14_spaced_floorplan_route.rst,fec5011 (one moved gate a buffer),24,detailed route (unbounded; converged after iteration 7),72054,63765,,,,,0,38895 / 8157 / 7124 / 199 / 19 / 1 / 1 / 0 router violations,,,
-fix_08,14_spaced_floorplan_route.rst,9e6761a,24,post-route fixes (extracted route before fixes; stopped by the landing after a useful-skew step that read -1.1514 ns),72054,63765,-0.0849,-10.4207,,-0.0005,,0 router violations before the fixes,,,
+fix_08,14_spaced_floorplan_route.rst,9e6761a,24,post-route fixes (extracted route before fixes; stopped by the landing; after the useful-skew step the worst-slack query read -1.1514 ns and report_checks -0.0865 ns),72054,63765,-0.0849,-10.4207,,-0.0005,,0 router violations before the fixes,,,

@@ -119,8 +119,9 @@ Known weaknesses:
 - The clock gates' clock pins arrive 50 to 150 ps before the registers that
   drive their enables (runs/07).
 - `flow/route_fix.tcl` has never run to its end. On the converged route its
-  useful-skew step read setup -1,151.4 ps after its edits, against -84.9 ps
-  before them, which is not explained yet (runs/14); on the abutted macros'
+  useful-skew step makes OpenSTA's worst-slack query read -1,151.4 ps while
+  `report_checks` reads -86.5 ps (-84.9 ps before the step), which is not
+  explained yet (runs/14); on the abutted macros'
   route the same step had improved TNS (runs/13).
 - Mutant survivors: a stuck-at-0 on a high tag bit (tag bits that
   ``A[33:29]`` feed are always zero under the port rule, so no legal run can
