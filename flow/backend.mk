@@ -48,15 +48,59 @@ $(BUILD)/9_droute.odb: $(BUILD)/9_droute.hash
 	$(if $(DROUTE_END_ITERATION),END_ITERATION=$(DROUTE_END_ITERATION)) \
 	$(STAGE_TIME) $(OPENROAD) flow/droute.tcl 2>&1 | tee $(BUILD)/logs/9_droute.log; test $${PIPESTATUS[0]} -eq 0
 
+# Parasitics of the route
+$(BUILD)/9_droute.spef.hash: $(BUILD)/9_droute.odb flow/extract.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(BUILD)/reports/9_droute.spef: $(BUILD)/9_droute.spef.hash
+	INPUT_DB=$(BUILD)/9_droute.odb SPEF=$@ \
+	$(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/9_droute_extract.log; test $${PIPESTATUS[0]} -eq 0
+
+# Route of the nets that lost their wires, on a routed database
+# Each run that stops on a pin without access point (DRT-1231) lists the
+# pin, and the next starts from a copy whose listed pins' nets lost their
+# wires too, at most eight times. The list belongs to the database routed:
+# the stage that writes that database removes it, and a run that finds it
+# starts from such a copy.
+define incremental_route
+	@input=$(1); \
+	if [ -s $(4).pins ]; then \
+	    input=$(basename $(2)).unrouted.odb; \
+	    INPUT_DB=$(1) PINS=$(4).pins OUTPUT_DB=$$input $(OPENROAD) flow/unroute_pins.tcl > $(4).unroute.log 2>&1 || exit 1; \
+	fi; \
+	for attempt in 1 2 3 4 5 6 7 8; do \
+	    INPUT_DB=$$input OUTPUT_DB=$(2) REPORT_DIR=$(3) $(5) \
+	    /usr/bin/time -f '%e s, %M kB' -o $(4).time $(OPENROAD) flow/droute.tcl > $(4).log 2>&1; \
+	    status=$$?; tail -3 $(4).log; \
+	    if [ $$status -eq 0 ]; then exit 0; fi; \
+	    pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(4).log); \
+	    if [ -z "$$pin" ]; then exit 1; fi; \
+	    cp $(4).log $(4).$$attempt.log; \
+	    echo "incremental route: attempt $$attempt stopped on $$pin"; \
+	    echo "$$pin" >> $(4).pins; \
+	    input=$(basename $(2)).unrouted.odb; \
+	    INPUT_DB=$(1) PINS=$(4).pins OUTPUT_DB=$$input $(OPENROAD) flow/unroute_pins.tcl > $(4).unroute.log 2>&1 || exit 1; \
+	done; exit 1
+endef
+
 # Timing fixes on the extracted route
+# Repair writes a database whose changed nets have no wires, and the router
+# draws them in a session of its own.
 fix: $(BUILD)/9_fix.odb
 
-$(BUILD)/9_fix.hash: $(BUILD)/9_droute.odb $(SDC) flow/route_fix.tcl flow/useful_skew.tcl flow/layer_adjust.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/9_fix_place.hash: $(BUILD)/9_droute.odb $(BUILD)/reports/9_droute.spef $(SDC) flow/route_fix.tcl flow/useful_skew.tcl flow/layer_adjust.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(BUILD)/9_fix_place.odb: $(BUILD)/9_fix_place.hash
+	rm -f $(BUILD)/logs/9_fix.pins
+	INPUT_DB=$(BUILD)/9_droute.odb SPEF=$(BUILD)/reports/9_droute.spef SDC=$(SDC) OUTPUT_DB=$@ REPORT_DIR=$(BUILD)/reports \
+	$(STAGE_TIME) $(OPENROAD) flow/route_fix.tcl 2>&1 | tee $(BUILD)/logs/9_fix_place.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD)/9_fix.hash: $(BUILD)/9_fix_place.odb flow/droute.tcl flow/unroute_pins.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(BUILD)/9_fix.odb: $(BUILD)/9_fix.hash
-	INPUT_DB=$(BUILD)/9_droute.odb SDC=$(SDC) OUTPUT_DB=$@ REPORT_DIR=$(BUILD)/reports \
-	$(STAGE_TIME) $(OPENROAD) flow/route_fix.tcl 2>&1 | tee $(BUILD)/logs/9_fix.log; test $${PIPESTATUS[0]} -eq 0
+	$(call incremental_route,$(BUILD)/9_fix_place.odb,$@,$(BUILD)/reports,$(BUILD)/logs/9_fix)
 
 # Fill, final database, DEF, netlist and SDC
 # The sign-off reads the database under its hand-off name, a hard link.

@@ -12,21 +12,16 @@ set block [ord::get_db_block]
 set report_dir $::env(REPORT_DIR)
 set stage [file rootname [file tail $::env(OUTPUT_DB)]]
 
-# Extraction
-# The SDC is read once the wiring is extracted, so that its port budgets
-# count from the register the sign-off picks.
-# The kit's extraction rules have one corner, and the extracted wiring is
-# read into both timing corners from its SPEF.
-proc extract_both_corners {spef} {
-    global platform
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $spef
-    read_spef -corner SS $spef
-    read_spef -corner FF $spef
-}
-
-define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
-extract_both_corners $report_dir/$stage.routed.spef
+# Parasitics
+# The route's SPEF comes from a session of its own, because extraction drops
+# the router's patches from the database in memory. After an extraction in
+# this session, a detailed route in the same session met 4 million
+# violations in its first iteration (runs/15).
+# The SDC is read once the wiring is annotated, so that its port budgets
+# count from the register the sign-off picks. The kit's extraction rules
+# have one corner, and the SPEF is read into both timing corners.
+read_spef -corner SS $::env(SPEF)
+read_spef -corner FF $::env(SPEF)
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -54,6 +49,10 @@ global_route -start_incremental
 # earlier than the queue registers that launch into them, which cost the
 # loop up to 70 ps after the tree (runs/13).
 source [file join [file dirname [info script]] useful_skew.tcl]
+# This summary, right after the cells and connections made through odb,
+# read -1,151.4 ps on the route of runs/14, while report_checks on the same
+# state reads -86.5 ps and shows no path below it; the cause is not traced.
+# The repair below starts from report_checks' figure.
 timing_summary "skewed"
 
 # Slew and load
@@ -105,31 +104,11 @@ dict for {name net} $nets {
         odb::dbWire_destroy $wire
     }
 }
-puts "route_fix: [dict size $nets] nets rerouted"
+puts "route_fix: [dict size $nets] nets lose their wires"
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/$stage.congestion.rpt
-file delete $report_dir/$stage.drc.rpt
-if {[llength $changed]} {
-    detailed_route -output_drc $report_dir/$stage.drc.rpt -verbose 1
-}
 
-# Router violations
-set violations 0
-if {[file exists $report_dir/$stage.drc.rpt]} {
-    set report [open $report_dir/$stage.drc.rpt]
-    while {[gets $report line] >= 0} {
-        if {[string match "violation type:*" [string trim $line]]} {
-            incr violations
-        }
-    }
-    close $report
-}
-puts "route_fix: $violations routing violations"
-
-extract_both_corners $report_dir/$stage.fixed.spef
-timing_summary "fixed"
-report_checks -path_delay max -group_path_count 10 -format end > $report_dir/$stage.after.rpt
-if {$violations > 0} {
-    write_db [file rootname $::env(OUTPUT_DB)].violations.odb
-    error "$violations routing violations left, see $report_dir/$stage.drc.rpt"
-}
+# The nets without wires are routed by flow/droute.tcl in a session of its
+# own. Routed in this session, next to the timing data, the router's first
+# iteration grew to 47 GB (runs/15), and a session of its own can be run
+# again when the router stops on a pin without access point.
 write_db $::env(OUTPUT_DB)
