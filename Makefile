@@ -154,13 +154,15 @@ include verify.mk
 include flow/checks.mk
 
 # Whole sign-off, outside CI
-# Rebuilds to GDS and the views, then runs every check of the command and the
-# project's own scripts. Each part runs even if an earlier one failed, and
-# the target fails if any did.
-signoff: gds views
+# Both revisions are rebuilt to GDS and their views, then every check of the
+# command and the project's own scripts runs on each. Each part runs even if
+# an earlier one failed, and the target fails if any did.
+signoff: gds views eco-gds eco-views
 	status=0; \
 	signoff run signoff/kauri_sched.toml -j $(THREADS) --out build/signoff/kauri_sched || status=1; \
 	$(MAKE) own-checks || status=1; \
+	signoff run signoff/kauri_sched_eco.toml -j $(THREADS) --out build/signoff/kauri_sched_eco || status=1; \
+	$(MAKE) eco-budget eco-scan-sim || status=1; \
 	exit $$status
 
 # Protocol models of the metadata side, outside CI

@@ -5,7 +5,7 @@ ifndef ECO_SOURCES
 include eco/eco.mk
 endif
 
-.PHONY: eco-synth eco-layout eco-droute eco-finish eco-gds eco-budget eco-timing eco-scan-sim
+.PHONY: eco-synth eco-layout eco-droute eco-finish eco-gds eco-views eco-budget eco-timing eco-scan-sim
 
 ECO_SYNTH := $(ECO_BUILD)/synth
 ECO_FLOW := $(ECO_BUILD)/flow
@@ -48,7 +48,10 @@ $(ECO_GENERIC_NETLIST): $(ECO_SYNTH)/generic.hash
 # still laid out, and the patch report lists the open ones, as
 # DROUTE_END_ITERATION gives a trial route. The stage ends with the cell
 # budget against the base database.
-ECO_PATCH_ARGS ?=
+# Every reused base net is proved with z3 before the patch takes it. Without
+# that, the search on the unfixed final route refuted one reuse a round for
+# holds_priority and had not closed after 13 rounds (runs/15).
+ECO_PATCH_ARGS ?= --prove-reuses --proof-time 1200 --time-limit 2700
 
 eco-layout: $(ECO_FLOW)/8_eco.odb
 
@@ -57,6 +60,7 @@ $(ECO_FLOW)/8_eco.hash: $(ECO_BASE_DB) $(ECO_GENERIC_NETLIST) $(SDC) flow/eco.tc
 
 $(ECO_FLOW)/8_eco.odb: $(ECO_FLOW)/8_eco.hash
 	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
+	rm -f $(ECO_FLOW)/logs/9_droute.pins
 	BASE_DB=$(ECO_BASE_DB) ECO_NETLIST=$(ECO_GENERIC_NETLIST) SDC=$(SDC) OUTPUT_DB=$@ PATCH_ARGS="$(ECO_PATCH_ARGS)" \
 	WORK_DIR=$(ECO_FLOW)/patch REPORT_DIR=$(ECO_FLOW)/reports \
 	$(ECO_TIME) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO_LOG); test $${PIPESTATUS[0]} -eq 0
@@ -71,13 +75,11 @@ ECO_DROUTE_END_ITERATION ?= $(DROUTE_END_ITERATION)
 
 eco-droute: $(ECO_FLOW)/9_droute.odb
 
-$(ECO_FLOW)/9_droute.hash: $(ECO_FLOW)/8_eco.odb flow/droute.tcl $(FLOW_COMMON) FORCE
+$(ECO_FLOW)/9_droute.hash: $(ECO_FLOW)/8_eco.odb flow/droute.tcl flow/unroute_pins.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(ECO_DROUTE_END_ITERATION))
 
 $(ECO_FLOW)/9_droute.odb: $(ECO_FLOW)/9_droute.hash
-	INPUT_DB=$(ECO_FLOW)/8_eco.odb OUTPUT_DB=$@ REPORT_DIR=$(ECO_FLOW)/reports \
-	$(if $(ECO_DROUTE_END_ITERATION),END_ITERATION=$(ECO_DROUTE_END_ITERATION)) \
-	$(ECO_TIME) $(OPENROAD) flow/droute.tcl 2>&1 | tee $(ECO_LOG); test $${PIPESTATUS[0]} -eq 0
+	$(call incremental_route,$(ECO_FLOW)/8_eco.odb,$@,$(ECO_FLOW)/reports,$(ECO_FLOW)/logs/9_droute,$(if $(ECO_DROUTE_END_ITERATION),END_ITERATION=$(ECO_DROUTE_END_ITERATION)))
 
 # Fill, final database, DEF, netlist and SDC, as for the base
 eco-finish: $(ECO_FLOW)/10_final.odb
@@ -99,6 +101,16 @@ $(ECO_FLOW)/gds.hash: $(ECO_FLOW)/10_final.odb design.json scripts/stream_gds.py
 $(ECO_FINAL)/kauri_sched.gds: $(ECO_FLOW)/gds.hash
 	$(ECO_TIME) klayout -zz -r scripts/stream_gds.py \
 	    -rd def_file=$(ECO_FINAL)/kauri_sched.def -rd gds_file=$@ 2>&1 | tee $(ECO_LOG); test $${PIPESTATUS[0]} -eq 0
+
+# Hand-off views, as for the base
+eco-views: $(foreach corner,$(CORNERS),$(ECO_FINAL)/kauri_sched_$(corner).lib)
+
+$(ECO_FLOW)/views/%.hash: $(ECO_FLOW)/10_final.odb $(VIEWS_SDC) flow/views.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$*)
+
+$(ECO_FINAL)/kauri_sched_%.lib: $(ECO_FLOW)/views/%.hash
+	INPUT_DB=$(ECO_FLOW)/10_final.odb SDC=$(VIEWS_SDC) CORNER=$* FINAL_DIR=$(ECO_FINAL) \
+	$(ECO_TIME) $(OPENROAD) flow/views.tcl 2>&1 | tee $(ECO_FLOW)/logs/views_$*.log; test $${PIPESTATUS[0]} -eq 0
 
 # Cells added, resized and moved against the specification's 400
 eco-budget: $(ECO_FLOW)/10_final.odb

@@ -569,6 +569,23 @@ foreach inst $base_cells {
 foreach net $held_nets {
     $net setDoNotTouch 0
 }
+
+# Repair buffers a long patch net from its driver's end, which can lie
+# outside the region (wire3331 on the unfixed final route, runs/15). Such a
+# buffer is moved to the region's nearest edge before legalization.
+foreach inst [$block getInsts] {
+    if {[dict exists $is_base $inst]} {
+        continue
+    }
+    set box [$inst getBBox]
+    lassign [$inst getLocation] x y
+    set x [expr {min(max($x, $region_x0), $region_x1 - [$box getDX])}]
+    set y [expr {min(max($y, $region_y0), $region_y1 - [$box getDY])}]
+    if {[list $x $y] ne [$inst getLocation]} {
+        puts "eco: [$inst getName] moved into the placement region"
+        $inst setLocation $x $y
+    }
+}
 legalize
 route_changes eco_repair
 step_done "repair"

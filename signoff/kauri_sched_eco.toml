@@ -14,6 +14,15 @@ synth = "build/eco/synth/kauri_sched.v"
 odb = "build/eco/flow/final/kauri_sched.odb"
 gds = "build/eco/flow/final/kauri_sched.gds"
 
+# Modes, with the base revision's constraints
+[[mode]]
+name = "func"
+sdc = ["constraints/kauri_sched_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kauri_sched_shift.sdc"]
+
 # Frozen against the base revision's final database
 # The ECO adds one register on an existing clock leaf, takes the fill out
 # of its placement region (the final stage fills it again) and removes the
