@@ -43,3 +43,5 @@ cts_10,14_spaced_floorplan_route.rst,fec5011 (one moved gate a buffer),24,clock 
 groute_08,14_spaced_floorplan_route.rst,fec5011 (one moved gate a buffer),24,global route (M2/M3/M4 at 0.45/0.35/0.25),72054,63765,-0.0430,-3.5992,-0.0180,0.0050,0,not routed,19729,0.54,0.178
 droute_08,14_spaced_floorplan_route.rst,fec5011 (one moved gate a buffer),24,detailed route (unbounded; converged after iteration 7),72054,63765,,,,,0,38895 / 8157 / 7124 / 199 / 19 / 1 / 1 / 0 router violations,,,
 fix_08,14_spaced_floorplan_route.rst,9e6761a,24,post-route fixes (extracted route before fixes; stopped by the landing; after the useful-skew step the worst-slack query read -1.1514 ns and report_checks -0.0865 ns),72054,63765,-0.0849,-10.4207,,-0.0005,,0 router violations before the fixes,,,
+fix_09,15_post_route_fixes.rst,a5d689e,24,post-route fixes (repair as runs/14; incremental route stopped: in-session 4.1 million violations; DRT-1231 twice; rerun past the pin stopped at 60% of iteration 0 for memory),72054,63765,-0.0544 by the resizer before routing,-0.5651 by the resizer before routing,,+0.0020 by the resizer before routing,,not routed,,,
+signoff_15,15_post_route_fixes.rst,fec5011 (converged route without post-route fixes),24,sign-off --only checks of the finished route (scratch finish),72033,63744,-0.0849,-10.35,-0.0849,-0.00046 (FF),0,72 DRC markers in 83 of 414 windows (macro pins); routing and LVS clean,,,

@@ -26,17 +26,41 @@ ended **SIGNOFF FAIL** on the build of commit 0ea6d59, the third pass, whose
 detailed route was bounded at two iterations and left 32,218 violations in
 the router's count.
 
-The fourth pass (runs/12, runs/13) changes placement, the clock tree and the
-global route at the causes that runs/10 showed. Its route on the abutted data
-macros (runs/13) came down to four violations, one pin of each upper data
-macro within the M4 wide-metal spacing of the macro below. Commit e65d474
-leaves 0.48 um between the stacked macros, and commit fec5011 stops the clock
-balance from loading one trunk buffer with several moved gates, which had
-made the first tree on that floorplan 62 ps later at its latest register
-(runs/14). On that floorplan the unbounded detailed route converged with no
-violation after eight iterations (2 h 59 min on 13 threads, runs/14). The
-post-route fixes, the views and a whole sign-off run of that route are still
-to come.
+The fourth pass (runs/12 to runs/14) changed placement, the clock tree and
+the global route at the causes that runs/10 showed, and on the spaced data
+macros of commit e65d474 its unbounded detailed route converged with no
+violation after eight iterations (2 h 59 min on 13 threads, runs/14). That
+route, finished without post-route fixes in a scratch folder, went through
+every sign-off check except the function group (which CI runs on the same
+RTL) and the project checks (runs/15, signoff 1.6d, `--only` runs):
+
+- Passed: placement, grid, macros, size, structure, crossings, equiv, rtl,
+  gatesim, corners, parasitics, power, ir. Routing and LVS failed only on
+  their stale pending rows, so the route has no open, short or routing-rule
+  break, and those rows are gone. So are the hold rows at SS and TT and the
+  clock slew rows, whose items now pass (clock slew 52.4 ps against 60 ps).
+  Sdc, constrained and exceptions pass in both modes.
+- Open or failed: slack (setup at SS in `func` -84.9 ps on 549 endpoints,
+  TNS -10.35 ns; one output at -4.6 ps; hold at FF -0.5 ps on 3 endpoints),
+  electrical (1,432 pins over the 320 ps slew at SS, 10 at TT, 17 at FF),
+  drc (72 markers in 83 of 414 windows, all on macro pins: 66 on unloaded
+  24 nm pins of channel 1's narrow payload register file and 6 at three
+  macros' lowest pin rows), and the project's loop skew check (85.7 ps
+  against 20 ps).
+- Not applicable: antenna (the kit has no antenna rules).
+
+The post-route fix stage did not finish. Its repair reads -54.4 ps on 44
+endpoints by the resizer's own count, but the incremental detailed route
+first met 4 million violations after an in-session extraction and then
+stopped twice on a scan-enable pin without access point (DRT-1231). The
+route now runs in a session of its own and takes the wires off such a pin's
+net before it runs again; it got past that pin and was stopped at 60% of
+its first iteration to give the sign-off run its memory (runs/15).
+
+The ECO revision was laid out on the same route: its patch closed (134
+cells and one register, proved by ABC at all 97 endpoints) and the layout
+passes the 400-cell budget with 137 cells added, none resized or moved
+(runs/15). Its detailed route, views and sign-off were not run.
 
 Figures by stage, at SS in `func` (placement and tree on placement
 parasitics, global route on its own):
@@ -64,56 +88,69 @@ The last whole run's checks, from `signoff/excerpt.md` (generated from its repor
 - Not applicable: frozen, antenna (the kit has no antenna rules), rebuilt,
   levels, faults, record (21 figures written to `runs/signoff.csv`).
 
-Figures below come from the whole sign-off run of runs/10 on the build of
-commit 0ea6d59, unless the row names another run.
+Figures below come from the sign-off checks of runs/15 on the converged route
+of runs/14 (the build of commit fec5011, no post-route fixes), unless the
+row names another run. runs/10 is the last whole run, on
+the build of commit 0ea6d59.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Core clock 800 MHz at SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | `func` setup WNS -162.6 ps at SS (1,629 endpoints, TNS -57.25 ns), +48.7 ps at TT, +100.5 ps at FF; `shift` setup +1,007 ps at SS; fourth pass's converged route -84.9 ps at SS before its fixes, TNS -10.42 ns (`flow/route_fix.tcl`, runs/14) | sign-off, runs/10 | open |
-| One-cycle command-selection loop | worst path at SS `channel0.queue.entry_bank[34]` to `channel0.entry_other_ready[18]`, -162.6 ps; fourth pass on spaced macros +9.6 ps after the tree and -18.0 ps at the global route and -84.9 ps on the extracted route before its fixes (runs/14); on abutted macros -93.8 ps on the route before its fixes (runs/13) | sign-off, runs/10; runs/13; runs/14 | open |
-| Hold 8 ps at SS and FF (uncertainty in the SDC) | -17.6 ps at SS, -8.5 ps at FF in `func`, 8 endpoints on `scan_in[5]`; `shift` removal -32.7 ps on `presetn` | sign-off, runs/10 | open |
-| Clock skew on the loop, at most 20 ps (loop budget) | 53.0 ps adverse on the loop's paths after the tree of the spaced macros (runs/14), 70.7 ps on the abutted macros' tree and 86.3 ps on their route (runs/13), all from `scripts/clock_tree_report.tcl`; spread over all registers 109.5 ps, reported only; runs/10's sign-off read 113.5 ps (`clock_skew_ns`) | `scripts/clock_tree_report.tcl`, runs/13, runs/14; sign-off, runs/10 | open: queue entries clock up to 50 ps after the ready flags |
-| Clock slew | 160.5 ps at TT on 3,335 of 10,246 clock pins, limit 60 ps; the fourth pass sizes the gates to 60 ps at SS (runs/12) | sign-off `clocks`, runs/10 | open: gate-driven nets, fix not yet measured |
-| Static IR drop at most 3% per rail | VDD 2.91% (18.4 mV), VSS 2.47% (15.5 mV), fed at the M9 pins | sign-off `ir` | met |
-| Power on the sustained workload at SS | 62.4 mW, of it 51.0 mW in the macros at the specification's macro powers | sign-off `power` | reported |
-| One column command per channel per cycle (row-hit reads across bank groups) | 1000 permille | sign-off `bench` | met |
-| Hit read to first command within 5 cycles | 5 cycles | sign-off `bench` | met |
-| Writes in one 2 KB page / alternating pages | 1000 / 500 permille | sign-off `bench` | met (rates stated in the specification) |
-| Outline about 1.3:1 at 52% starting utilization | die 221.40 x 171.18 um (1.293), 52.4% at the start, 54.1% final | `make targets`, sign-off `placement` | met |
-| SLVT at most 32% of cells | 7.9% of 75,620 cells; fourth pass 18.1% of 76,619 after the global route (`scripts/vt_share.tcl`, runs/12) | `make targets` | met |
-| Signal routing on M1 to M7 | fourth pass on the spaced data macros: detailed route converged with no violation after iteration 7 (runs/14); runs/10's bounded route left 32,218 router violations | `make droute`, runs/14; runs/10 | open: post-route fixes and the sign-off's routing, DRC and LVS checks not yet run on it |
-| About 50,000 cells, `QUEUE_DEPTH` 24 to 48 | 72,033 cells (63,744 logic, 10,246 flops) at depth 24 | sign-off `size` | open: 44% above the estimate, inside the 100,000 limit |
+| Core clock 800 MHz at SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | `func` setup WNS -84.9 ps at SS (549 of 21,861 endpoints, TNS -10.35 ns), +60.8 ps at TT, +101.4 ps at FF; `shift` setup +964 ps at SS; one PHY output -4.6 ps; runs/10 read -162.6 ps and -57.25 ns | sign-off `slack`, runs/15 | open |
+| One-cycle command-selection loop | worst path at SS `channel1.queue.entry_bank[15]` to `channel1.entry_access_ready[17]`, -84.9 ps; +9.6 ps after the tree and -18.0 ps at the global route (runs/14) | sign-off `slack`, runs/15; runs/14 | open |
+| Hold 8 ps at SS and FF (uncertainty in the SDC) | met at SS and TT in both modes; -0.46 ps at FF on 3 endpoints into the tag memory's write data | sign-off `slack`, runs/15 | open |
+| Clock skew on the loop, at most 20 ps (loop budget) | 85.7 ps adverse on the loop's paths of the route, 53.0 ps after its tree (runs/14); spread over all registers 118.9 ps, reported only; the sign-off reads 94.3 ps (`clock_skew_ns`) | `scripts/clock_tree_report.tcl` on the views' SS SPEF, runs/15 | open: queue entries clock up to 86 ps after the ready flags |
+| Clock slew | 52.4 ps worst against 60 ps | sign-off `clocks`, runs/15 | met |
+| Static IR drop at most 3% per rail | 2.91% (18.3 mV) worst rail, fed at the M9 pins | sign-off `ir`, runs/15 | met |
+| Power on the sustained workload at SS | 63.7 mW, of it 51.0 mW in the macros at the specification's macro powers | sign-off `power`, runs/15 | reported |
+| One column command per channel per cycle (row-hit reads across bank groups) | 1000 permille | sign-off `bench`, runs/10; CI | met |
+| Hit read to first command within 5 cycles | 5 cycles | sign-off `bench`, runs/10; CI | met |
+| Writes in one 2 KB page / alternating pages | 1000 / 500 permille | sign-off `bench`, runs/10; CI | met (rates stated in the specification) |
+| Outline about 1.3:1 at 52% starting utilization | die 221.40 x 171.18 um (1.293), 52.4% at the start, 54.1% final | `make targets`, runs/10 | met |
+| SLVT at most 32% of cells | 7.9% of 75,620 cells (runs/10); fourth pass 17.8% after the global route (runs/14) | `make targets`, `scripts/vt_share.tcl` | met |
+| Signal routing on M1 to M7 | converged with no router violation after iteration 7 (runs/14); the sign-off's routing check finds no open, short or rule break | `make droute`, runs/14; sign-off `routing`, runs/15 | met |
+| About 50,000 cells, `QUEUE_DEPTH` 24 to 48 | 72,033 cells (63,744 logic, 10,246 flops) at depth 24 | sign-off `size`, runs/15 | open: 44% above the estimate, inside the 100,000 limit |
+| Slew at most the Liberty's 320 ps | 1,432 pins over at SS, 10 at TT, 17 at FF | sign-off `electrical`, runs/15 | open: the fix stage's slew repair is not routed |
 | Scan: full, 15 chains on `clk`, one on `pclk` | shift simulation through every chain passes on the final netlist | `make scan-sim`, runs/10 | met |
 | No control output unknown after reset (four-state) | passes | `make xprop-sim` | met |
-| Bench, coverage and mutants | 99.47% of lines, 98.86% of branches; mutants 93.3%, control mutants 95.0%; with the directed R13 case 99.47% and 99.15% (`signoff --only` at commit afe042a's bench) | sign-off | met |
-| Gate-level runs, equivalence, structure, crossings on the final netlist | pass | sign-off | met |
-| DRC and LVS | 2,059 DRC markers in 83 of 414 windows; 1,146 shorts, no opens | sign-off `drc`, `lvs` | open: bounded route |
+| Bench, coverage and mutants | 99.47% of lines, 98.86% of branches; mutants 93.3%, control mutants 95.0%; with the directed R13 case 99.47% and 99.15% (`signoff --only` at commit afe042a's bench) | sign-off; CI | met |
+| Gate-level runs, equivalence, structure, crossings on the final netlist | pass | sign-off, runs/15 | met |
+| DRC and LVS | 72 DRC markers in 83 of 414 windows, all on macro pins; LVS finds no short or open | sign-off `drc`, `lvs`, runs/15 | open: unloaded macro pins |
 
 Closed so far: the specification, interface, review table (R1 to R17),
 protocol models, reference model, full-size RTL, testbench, the flow to a
 routed GDS and the hand-off views, the first whole sign-off run in both modes,
 the project's own checks, the directed R13 case, a detailed route with no
-violation (runs/14), and the ECO revision's function (specification section,
-RTL, model and bench patches in `eco/`, 12 runs passing on the patched copy)
-with a functional patch that ABC proves on a global-route netlist (runs/14).
+violation that passes the sign-off's routing, LVS, logic, power, IR, clock
+slew and constraint checks (runs/14, runs/15), the integration notes for both
+revisions, and the ECO revision's function (specification section, RTL,
+model and bench patches in `eco/`, 12 runs passing on the patched copy) with
+a functional patch proved by ABC on the routed netlist and a layout within
+the 400-cell budget (runs/15).
 Open: setup timing (the command-selection loop and the `blocked` input above
-all), clock skew on the loop, the post-route fixes and a whole sign-off run of
-the converged route, which is to measure the fourth pass's fixes for clock
-slew, tie slew, shift removal and port hold, the ECO revision's layout and
-sign-off, the hand-off views of both revisions and the release.
+all), clock skew on the loop, hold at FF by 0.5 ps, pin slew, DRC on
+unloaded macro pins, the post-route fixes' route, a whole sign-off run of the
+fixed route, the ECO revision's route, views and sign-off, and the release.
 
 Known weaknesses:
-- The converged route of runs/14 has not been through the post-route fixes,
-  the views or the sign-off, so its DRC, LVS, timing and slew are not
-  measured.
-- Setup on the route is -93.8 ps before the post-route fixes. Most misses
-  are the loop's ready flags, whose launch registers under the queue's clock
-  gates arrive up to 86 ps late, and the `blocked` input, whose select
-  synthesis has merged into the eligibility logic (runs/13).
-- The layout ECO's functional patch does not close. With the ECO revision's
-  terms now read from flops, ABC finds no difference left on channel 0,
-  while channel 1's activate flags still differ, because the base netlist folds its window
-  into per-bank gates (runs/14).
+- The sign-off figures of runs/15 come from `--only` runs on a database
+  finished in a scratch folder from the route without post-route fixes, not
+  from `make signoff`; the function group and the project's scan and X
+  checks were not run on it.
+- Setup on the route is -84.9 ps. Most misses are the loop's ready flags,
+  whose launch registers under the queue's clock gates arrive up to 86 ps
+  late, and the `blocked` input, whose select synthesis has merged into the
+  eligibility logic (runs/13, runs/15).
+- The incremental detailed route after the post-route fixes, and the ECO's,
+  stop on `channel0.queue.entry_row[219]`'s scan enable pin without access
+  point (DRT-1231), though neither change touches that net. The rerun with
+  the net unrouted got past it, but no incremental route has ended yet
+  (runs/15).
+- The hand-off views' sessions read +70.5 ps setup and -32.0 ps hold at SS
+  on the same route where the sign-off reads -84.9 ps and +4.5 ps. The
+  difference is not traced, so the Liberty views' figures are not trusted.
+- The ECO patch search runs its proofs with 5 s time-outs, so its result
+  depends on the machine's load: two runs on the same netlists gave 127 and
+  135 added cells (runs/15).
 - The command-selection loop loses about 32 ps between the tree and the
   global route (runs/12).
 - The clock gates' clock pins arrive 50 to 150 ps before the registers that
@@ -123,6 +160,8 @@ Known weaknesses:
   `report_checks` reads -86.5 ps (-84.9 ps before the step), which is not
   explained yet (runs/14); on the abutted macros'
   route the same step had improved TNS (runs/13).
+- The hold figure of the ECO layout on global-route estimates is -33.2 ps
+  before and after its repair, and the path was not examined (runs/15).
 - Mutant survivors: a stuck-at-0 on a high tag bit (tag bits that
   ``A[33:29]`` feed are always zero under the port rule, so no legal run can
   set it), a stuck reset in the queue-empty logic (the synchronizer always
