@@ -29,8 +29,8 @@ unextracted. The -1,151.4 ps after the useful-skew step is still not traced
 clocks, so every summary after it read an unconstrained design, and that run
 was stopped.
 
-The detailed route of the 3,086 nets that lost their wires failed twice in
-the same session as the repair:
+The detailed route of the 3,086 nets that lost their wires failed in three
+attempts, and the fourth got past the failure:
 
 .. list-table::
    :header-rows: 1
@@ -56,18 +56,21 @@ the same session as the repair:
    * - 4
      - as 3
      - as 3, with that pin's net unrouted first
-     - past the pin; 13,795 violations at 60% of the first iteration
+     - past the pin; 13,795 violations at 60% of the first iteration,
+       stopped there after 26 minutes (32.6 GB) to give the sign-off run
+       its memory
 
 ``flow/finish.tcl`` already notes that extraction drops the router's
 patches from the database in memory, and attempt 1 routed on such a
-database. Attempt 2 shows that this was not the whole cause of its
-violations. The pin's flop and its scan enable net (``net1158``, 67 loads)
+database. At 60% of the first iteration attempt 4, with no extraction in
+its session, had 13,795 violations where attempt 1 had 2,966,004, so the
+extraction is the likely cause of that count. The pin's flop and its scan enable net (``net1158``, 67 loads)
 were not touched by the repair: in ``9_fix_place.odb`` the net keeps its
 wires, its loads and their places. The router's first iteration reached it
 with no access point left. ``flow/unroute_pins.tcl`` now takes the wires
 off the nets of listed pins, and ``make fix`` runs the route up to eight
-times, listing each pin that stops it. Attempt 4 was still in its first
-iteration when this record was written, so the stage has no result.
+times, listing each pin that stops it. No attempt ended, so the stage has
+no result.
 
 Layout checks of the converged route
 ------------------------------------
@@ -99,12 +102,14 @@ on macro pins. The 66 ``M4.W.5`` markers run along the west edge of
 channel 1's narrow payload register file (``fakeregfile_32x46`` at x
 161.946 um) from y 3.50 to 6.60 um, which are the 24 nm square pins
 ``rdata_out[13]`` to ``rdata_out[45]``. Those 33 outputs have nets with no
-load, so nothing is routed to them, and a bare pin is narrower than the
+load (each such net appears in the final netlist only where it is declared
+and at the macro's pin), so nothing is routed to them, and a bare pin is narrower than the
 rule's 44 nm. The six ``M4.S.2`` markers sit at the pin edges of three
 macros (channel 0's data way 1, channel 1's data way 1 and tag memory, at x
 30.91, 190.44 and 202.52 um), 48 nm above each macro's lower edge, where its
-lowest pin row starts. Channel 0's register file, mirrored, has the same unloaded pins on
-its east edge; no sampled window covered it. The fix belongs to the layout
+lowest pin row starts. Channel 0's register file, mirrored, has the same
+unloaded outputs (bits 13, 30 and 45 checked in the netlist) on its east
+edge, and no sampled window covered it. The fix belongs to the layout
 before routing (a stub that widens each unloaded macro pin, or no unloaded
 output), and it was not made in this run.
 
@@ -212,9 +217,7 @@ on the machine's load and does not repeat exactly.
 
 On the global-route estimates of the patched database, ``flow/eco.tcl``
 read setup -26.5 ps before its repair and +21.2 ps after it, and hold
--33.2 ps before and after. The hold path was not examined. The ECO's
-detailed route, finish, views and sign-off were not run: its route needs the
-same 30 GB as the fix stage's, which held the memory.
+-33.2 ps before and after. The hold path was not examined.
 
 Not run or open
 ---------------
@@ -223,13 +226,38 @@ Not run or open
   iteration (26 minutes, 32.6 GB) to give the sign-off run its memory, so
   the post-fix timing, finish, views and a whole sign-off of the fixed route
   are not made.
-- The ECO's incremental route (``make eco-droute``, 5 threads) stopped on
-  the same pin, ``channel0.queue.entry_row\[219\]$_DFF_P_/SE``, though the
-  ECO does not touch its net either. ECO_ROUTE
+- The ECO's incremental route (``make eco-droute``) stopped on the same pin,
+  ``channel0.queue.entry_row\[219\]$_DFF_P_/SE``, though the ECO does not
+  touch its net either. Its second attempt, started again on 10 threads once
+  the sign-off run had ended, routed past the pin, ended its first iteration
+  at 2,355 violations after 53 minutes (35.7 GB at peak) and was in its
+  second iteration when this record was written. The ECO's finish, views
+  and sign-off are not made.
 - The function checks (lock, design, bench, coverage, mutants) were not part
   of these runs. They ran in CI on the same RTL. The project's scan shift and
   X simulations were not run on this database.
 - DRC on the macro pins, setup, the loop skew and the clock slew stay open.
-- The queue-field and issue-select RTL change of runs/14 was started through
-  synthesis (78,219 cells) and global placement, and its clock tree was
-  stopped to give the fix route its memory.
+- The queue-field and issue-select RTL change that runs/14 left outside the
+  repository was taken through synthesis (78,219 cells), placement and the
+  tree on a scratch copy (3 threads). It is not committed and not adopted.
+  Against the committed RTL on the same flow (runs/14) it reads, at SS in
+  ``func``:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Stage
+       - committed RTL (runs/14)
+       - changed RTL
+     * - detailed placement, WNS / TNS / loop
+       - -1.1 ps / -1.1 ps / +58.0 ps
+       - -12.3 ps / -294.4 ps / 0.0 ps
+     * - clock tree after repair, WNS / TNS / loop
+       - -48.9 ps / -2.11 ns / +9.6 ps
+       - -43.4 ps / -9.05 ns / +31.3 ps
+
+  The loop gains 22 ps at the tree, as the fields now share the free clock
+  with the ready flags, but TNS grows fourfold, and the worst paths were not
+  read. Its global route was still removing overflow in its ninth extra
+  iteration when this record was written, where the committed RTL needed six
+  on the same floorplan.

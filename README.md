@@ -60,7 +60,10 @@ its first iteration to give the sign-off run its memory (runs/15).
 The ECO revision was laid out on the same route: its patch closed (134
 cells and one register, proved by ABC at all 97 endpoints) and the layout
 passes the 400-cell budget with 137 cells added, none resized or moved
-(runs/15). Its detailed route, views and sign-off were not run.
+(runs/15). Its incremental route stopped on the same pin without access
+point, got past it on the rerun, and had 2,355 violations after its first
+iteration when this was written; its finish, views and sign-off are not
+made.
 
 Figures by stage, at SS in `func` (placement and tree on placement
 parasitics, global route on its own):
