@@ -52,8 +52,17 @@ report_tns
 
 # Repair
 # Cells that repair adds or moves are legalized and their nets routed again
-# inside the same global route.
-repair_design
+# inside the same global route. On the converged route of runs/14 the
+# extracted wires left 1,432 pins over the 320 ps slew at SS (396 after the
+# flavour fixes of runs/16), where this repair on global-route parasitics had
+# left none, and the scan-enable pins of the queue's flops were over at TT and
+# FF. Slew is therefore repaired here with slew_margin percent of the limit
+# in hand, and with scan enable and test mode free, so that their nets are
+# repaired on the route's parasitics too and not only on placement's.
+set slew_margin 15
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $slew_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/$stage.congestion_design.rpt
