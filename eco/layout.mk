@@ -60,7 +60,6 @@ $(ECO_FLOW)/8_eco.hash: $(ECO_BASE_DB) $(ECO_GENERIC_NETLIST) $(SDC) flow/eco.tc
 
 $(ECO_FLOW)/8_eco.odb: $(ECO_FLOW)/8_eco.hash
 	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
-	rm -f $(ECO_FLOW)/logs/9_droute.pins
 	BASE_DB=$(ECO_BASE_DB) ECO_NETLIST=$(ECO_GENERIC_NETLIST) SDC=$(SDC) OUTPUT_DB=$@ PATCH_ARGS="$(ECO_PATCH_ARGS)" \
 	WORK_DIR=$(ECO_FLOW)/patch REPORT_DIR=$(ECO_FLOW)/reports \
 	$(ECO_TIME) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO_LOG); test $${PIPESTATUS[0]} -eq 0
@@ -68,18 +67,22 @@ $(ECO_FLOW)/8_eco.odb: $(ECO_FLOW)/8_eco.hash
 	$(OPENROAD) scripts/eco_budget.tcl 2>&1 | tee $(ECO_FLOW)/logs/budget_8_eco.log; test $${PIPESTATUS[0]} -eq 0
 
 # Detailed route
-# The base's route is kept, and the router draws the nets that lost their
-# wires. ECO_DROUTE_END_ITERATION bounds it as DROUTE_END_ITERATION bounds
-# the base.
+# The base's wires are held as they are and the router draws only the nets
+# that lost theirs (flow/eco_route.tcl). A plain detailed_route tiles the
+# whole die in each of its first iterations even when only the patch's nets
+# are open, which took about 45 minutes an iteration and 35 GB here (runs/16).
+# ECO_DROUTE_END_ITERATION bounds it as DROUTE_END_ITERATION bounds the base.
 ECO_DROUTE_END_ITERATION ?= $(DROUTE_END_ITERATION)
 
 eco-droute: $(ECO_FLOW)/9_droute.odb
 
-$(ECO_FLOW)/9_droute.hash: $(ECO_FLOW)/8_eco.odb flow/droute.tcl flow/unroute_pins.tcl $(FLOW_COMMON) FORCE
+$(ECO_FLOW)/9_droute.hash: $(ECO_FLOW)/8_eco.odb flow/eco_route.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(ECO_DROUTE_END_ITERATION))
 
 $(ECO_FLOW)/9_droute.odb: $(ECO_FLOW)/9_droute.hash
-	$(call incremental_route,$(ECO_FLOW)/8_eco.odb,$@,$(ECO_FLOW)/reports,$(ECO_FLOW)/logs/9_droute,$(if $(ECO_DROUTE_END_ITERATION),END_ITERATION=$(ECO_DROUTE_END_ITERATION)))
+	INPUT_DB=$(ECO_FLOW)/8_eco.odb OUTPUT_DB=$@ REPORT_DIR=$(ECO_FLOW)/reports \
+	$(if $(ECO_DROUTE_END_ITERATION),END_ITERATION=$(ECO_DROUTE_END_ITERATION)) \
+	$(ECO_TIME) $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(ECO_LOG); test $${PIPESTATUS[0]} -eq 0
 
 # Fill, final database, DEF, netlist and SDC, as for the base
 eco-finish: $(ECO_FLOW)/10_final.odb

@@ -56,33 +56,6 @@ $(BUILD)/reports/9_droute.spef: $(BUILD)/9_droute.spef.hash
 	INPUT_DB=$(BUILD)/9_droute.odb SPEF=$@ \
 	$(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/9_droute_extract.log; test $${PIPESTATUS[0]} -eq 0
 
-# Route of the nets that lost their wires, on a routed database
-# Each run that stops on a pin without access point (DRT-1231) lists the
-# pin, and the next starts from a copy whose listed pins' nets lost their
-# wires too, at most eight times. The list belongs to the database routed:
-# the stage that writes that database removes it, and a run that finds it
-# starts from such a copy.
-define incremental_route
-	@input=$(1); \
-	if [ -s $(4).pins ]; then \
-	    input=$(basename $(2)).unrouted.odb; \
-	    INPUT_DB=$(1) PINS=$(4).pins OUTPUT_DB=$$input $(OPENROAD) flow/unroute_pins.tcl > $(4).unroute.log 2>&1 || exit 1; \
-	fi; \
-	for attempt in 1 2 3 4 5 6 7 8; do \
-	    INPUT_DB=$$input OUTPUT_DB=$(2) REPORT_DIR=$(3) $(5) \
-	    /usr/bin/time -f '%e s, %M kB' -o $(4).time $(OPENROAD) flow/droute.tcl > $(4).log 2>&1; \
-	    status=$$?; tail -3 $(4).log; \
-	    if [ $$status -eq 0 ]; then exit 0; fi; \
-	    pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(4).log); \
-	    if [ -z "$$pin" ]; then exit 1; fi; \
-	    cp $(4).log $(4).$$attempt.log; \
-	    echo "incremental route: attempt $$attempt stopped on $$pin"; \
-	    echo "$$pin" >> $(4).pins; \
-	    input=$(basename $(2)).unrouted.odb; \
-	    INPUT_DB=$(1) PINS=$(4).pins OUTPUT_DB=$$input $(OPENROAD) flow/unroute_pins.tcl > $(4).unroute.log 2>&1 || exit 1; \
-	done; exit 1
-endef
-
 # Timing fixes on the extracted route
 # Threshold-voltage swaps only, which leave the placement and the wires as
 # routed, so the stage needs no second detailed route (flow/vt_fix.tcl).
