@@ -107,6 +107,7 @@ $(ECO_FINAL)/kauri_sched.gds: $(ECO_FLOW)/gds.hash
 
 # Hand-off views, as for the base
 eco-views: $(foreach corner,$(CORNERS),$(ECO_FINAL)/kauri_sched_$(corner).lib)
+.SECONDARY: $(foreach corner,$(CORNERS),$(ECO_FLOW)/views/$(corner).hash)
 
 $(ECO_FLOW)/views/%.hash: $(ECO_FLOW)/10_final.odb $(VIEWS_SDC) flow/views.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$*)

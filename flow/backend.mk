@@ -97,6 +97,10 @@ VIEWS_SDC := $(BUILD)/views/kauri_sched_views.sdc
 
 views: $(foreach corner,$(CORNERS),$(FINAL)/kauri_sched_$(corner).lib)
 
+# Pattern-rule stamps would count as intermediate files, which make deletes,
+# so every run would rebuild the views.
+.SECONDARY: $(foreach corner,$(CORNERS),$(BUILD)/views/$(corner).hash)
+
 $(VIEWS_SDC): $(SDC)
 	@mkdir -p $(@D)
 	sed '/^set_driving_cell/d' $< > $@

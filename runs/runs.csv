@@ -48,3 +48,7 @@ signoff_15,15_post_route_fixes.rst,fec5011 (converged route without post-route f
 fix_10,16_threshold_fixes.rst,00bc218,24,post-route fixes by threshold-voltage swap only (826 setup / 162 slew / 7 hold swaps; no second route),72054,63765,-0.0656,-5.2308,,+0.0003,,0 router violations (route of runs/14 kept),,,0.191
 signoff_16,16_threshold_fixes.rst,2ef7684,24,whole sign-off run (SIGNOFF FAIL: slack and routing failed; drc and electrical open; 24 passed),72033,,-0.0656,-5.171,-0.0656,+0.00029 (FF),0,6 DRC markers in the kit's macro abstracts; 6 routing end-of-line markers at two pin stubs,,,
 eco_layout_16,16_threshold_fixes.rst,00bc218,24,ECO layout on the fixed final (129 added / 0 resized / 0 moved / 9 removed; route not ended: stopped for memory),,,+0.0082 by global-route estimate,,,-0.0332 by global-route estimate,,not routed,,,
+groute_09,17_clean_rebuild.rst,5a558fb (clean rebuild; 15% slew margin at global route),24,global route,72054,63765,-0.0463,-3.3186,-0.0217,0.0050,0,not routed,19796,0.55,
+droute_09,17_clean_rebuild.rst,5a558fb (clean rebuild; 15% slew margin at global route),24,detailed route (unbounded; converged after iteration 5),72054,63765,-0.0715,-9.5755,,-0.0013,0,38985 / 8432 / 6921 / 292 / 8 / 0 router violations,,,
+fix_11,17_clean_rebuild.rst,5a558fb,24,post-route fixes by threshold-voltage swap (790 setup / 29 slew / 17 hold swaps),72054,63765,-0.0673,-6.1354,,0.0000,,0 router violations,,,0.190
+signoff_17,17_clean_rebuild.rst,5a558fb,24,whole sign-off run on the clean rebuild (SIGNOFF FAIL: electrical failed on four emptied pending rows; slack and drc open; 25 passed),72033,,-0.0673,-6.123,-0.0673,+0.00003 (FF),0,6 DRC markers in the kit's macro abstracts; routing and LVS clean,,,
