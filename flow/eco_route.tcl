@@ -10,6 +10,25 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set start [clock milliseconds]
 
+# Released nets
+# A patch pin can lie where only a neighbour's held wire leaves room to reach
+# it, and the router then ends on shorts it cannot mend. The nets of such
+# markers, listed in RELEASE from an earlier route, lose their wires here
+# and are routed with the patch from their global route.
+if {[info exists ::env(RELEASE)] && [file exists $::env(RELEASE)]} {
+    set listed [open $::env(RELEASE)]
+    foreach name [lsort -unique [split [string trim [read $listed]] "\n"]] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "$name, listed in $::env(RELEASE), is not in the database"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    close $listed
+}
+
 proc wire_digest {wire} {
     set words {}
     for {set i 0} {$i < [$wire length]} {incr i} {
