@@ -174,8 +174,13 @@ the way of a patch pin as it did in the base's route. The stage now takes a
 list of nets (``RELEASE``) that lose their wires and are routed with the
 patch from their global route. A second route from the same ECO database,
 with the 72 nets named in that report released (35 of them held before),
-routed 308 nets; it was still in its early iterations when these results
-landed, and the first route was still in its fourteenth. Neither has ended, so
+routed 308 nets and read 1,198 / 258 / 167 / 44 / 19 / 19 violations after
+its first six iterations (the first route read 59 after six). It was still
+running when these results landed, as was the first route in its
+fourteenth iteration. Releasing the markers' nets again from each route's
+left-over report, as the base's route did in effect by ripping up
+neighbours, is the next step. A list that names a net not in the database stops the stage before
+the route (seen with ``no_such_net_xyz``). Neither route has ended, so
 the ECO revision has no final database, views or sign-off from this run.
 The same database routed with 8 threads and bounded at four iterations read
 the same 986 violations after its first iteration; that run was stopped to

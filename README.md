@@ -60,7 +60,8 @@ iteration from about 45 minutes and 35 GB to 7 minutes and 15 GB. The route
 did not converge: 986 violations after the first iteration and 37 after the
 thirteenth, all of them shorts on M2 in the patch's region, whose cause was not
 traced further. A second route that also released the 35 held nets named in
-those markers (`RELEASE`) was running when these results landed. The ECO revision's
+those markers (`RELEASE`) read 19 after its sixth iteration, against 59 for
+the first, and was still running when these results landed. The ECO revision's
 finish, views and sign-off, and the release, remain open (runs/17).
 
 Figures by stage, at SS in `func` (placement and tree on placement
