@@ -71,18 +71,30 @@ $(ECO_FLOW)/8_eco.odb: $(ECO_FLOW)/8_eco.hash
 # that lost theirs (flow/eco_route.tcl). A plain detailed_route tiles the
 # whole die in each of its first iterations even when only the patch's nets
 # are open, which took about 45 minutes an iteration and 35 GB here (runs/16).
-# ECO_DROUTE_END_ITERATION bounds it as DROUTE_END_ITERATION bounds the base.
+# With every base wire held, the route ended on 37 M2 shorts after 13
+# iterations, where a patch pin can only be reached through a held
+# neighbour's wire; releasing the 72 nets named in those markers took a
+# second route to 3 violations in seven iterations (runs/17). The route
+# therefore runs in rounds (flow/eco_route_rounds.sh): the first, bounded at
+# ECO_FIRST_ITERATIONS, finds the blocked spots, and each later round starts
+# again from the placed database with the nets of the last round's markers
+# released as well. ECO_DROUTE_END_ITERATION bounds the last round as
+# DROUTE_END_ITERATION bounds the base.
 ECO_DROUTE_END_ITERATION ?= $(DROUTE_END_ITERATION)
+ECO_ROUTE_ROUNDS ?= 4
+ECO_FIRST_ITERATIONS ?= 3
+ECO_ROUND_ITERATIONS ?= 8
 
 eco-droute: $(ECO_FLOW)/9_droute.odb
 
-$(ECO_FLOW)/9_droute.hash: $(ECO_FLOW)/8_eco.odb flow/eco_route.tcl $(FLOW_COMMON) FORCE
-	$(call stamp,$(filter-out FORCE,$^),$(ECO_DROUTE_END_ITERATION))
+$(ECO_FLOW)/9_droute.hash: $(ECO_FLOW)/8_eco.odb flow/eco_route.tcl flow/eco_route_rounds.sh $(FLOW_COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(ECO_DROUTE_END_ITERATION) $(ECO_ROUTE_ROUNDS) $(ECO_FIRST_ITERATIONS) $(ECO_ROUND_ITERATIONS))
 
 $(ECO_FLOW)/9_droute.odb: $(ECO_FLOW)/9_droute.hash
-	INPUT_DB=$(ECO_FLOW)/8_eco.odb OUTPUT_DB=$@ REPORT_DIR=$(ECO_FLOW)/reports \
-	$(if $(ECO_DROUTE_END_ITERATION),END_ITERATION=$(ECO_DROUTE_END_ITERATION)) \
-	$(ECO_TIME) $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(ECO_LOG); test $${PIPESTATUS[0]} -eq 0
+	INPUT_DB=$(ECO_FLOW)/8_eco.odb OUTPUT_DB=$@ REPORT_DIR=$(ECO_FLOW)/reports LOG_DIR=$(ECO_FLOW)/logs \
+	OPENROAD="$(OPENROAD)" ROUNDS=$(ECO_ROUTE_ROUNDS) FIRST_ITERATIONS=$(ECO_FIRST_ITERATIONS) \
+	ROUND_ITERATIONS=$(ECO_ROUND_ITERATIONS) END_ITERATION=$(ECO_DROUTE_END_ITERATION) \
+	$(ECO_TIME) bash flow/eco_route_rounds.sh 2>&1 | tee $(ECO_LOG); test $${PIPESTATUS[0]} -eq 0
 
 # Fill, final database, DEF, netlist and SDC, as for the base
 eco-finish: $(ECO_FLOW)/10_final.odb
