@@ -1,5 +1,5 @@
 # ECO revision of the scheduler: the shared four-activate window behind CONTROL bit 8
-include = "signoff/kauri_sched_eco.limits.toml"
+include = ["signoff/kauri_sched_eco.limits.toml", "signoff/kauri_sched_shared.toml"]
 patience = 4
 
 # The patched copy that make eco-sources writes. Its design.json names the
@@ -24,21 +24,19 @@ name = "shift"
 sdc = ["constraints/kauri_sched_shift.sdc"]
 
 # Frozen against the base revision's final database
-# The ECO adds one register on an existing clock leaf, takes the fill out
-# of its placement region (the final stage fills it again) and removes the
-# base gates whose every load the patch took over. Those gates depend on the
+# The ECO adds one register on an existing clock leaf and removes the base
+# gates whose every load the patch took over. Those gates depend on the
 # base database: flow/eco_patch.py lists them in its report
 # (build/eco/flow/patch/patch.txt, lines starting with "removed"), and the
 # report of the patch on the final database gives the names for this list.
 [frozen]
 start = "build/flow/final/kauri_sched.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-# From build/eco/flow/patch/patch.txt of runs/16: the register line and the
-# nine "removed" lines.
+# From build/eco/flow/patch/patch.txt of runs/18: the register line and the
+# nine "removed" lines. The sign-off fails a name here that matches no
+# change, so the list follows the patch.
 except = [
-    "priority_channel*",
     "channel1.banks.holds_priority*",
-    "FILLER_*",
     "_59551_",
     "_59571_",
     "_59583_",
@@ -49,7 +47,7 @@ except = [
     "rebuffer1725",
     "rebuffer1726",
 ]
-reason = "the ECO revision's new register joins an existing clock leaf, and the fill inside the patch's placement region is removed and placed again"
+reason = "the ECO revision's new register joins an existing clock leaf, and the base gates whose every load the patch took over are removed"
 
 # Macros, with plain models in place of the kit's
 [[macro]]
