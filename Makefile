@@ -156,12 +156,13 @@ include flow/checks.mk
 # Whole sign-off, outside CI
 # Both revisions are rebuilt to GDS and their views, then every check of the
 # command and the project's own scripts runs on each. Each part runs even if
-# an earlier one failed, and the target fails if any did.
+# an earlier one failed, and the target fails if any did. Each run's figures
+# are added to runs/signoff.csv (--record).
 signoff: gds views eco-gds eco-views
 	status=0; \
-	signoff run signoff/kauri_sched.toml -j $(THREADS) --out build/signoff/kauri_sched || status=1; \
+	signoff run signoff/kauri_sched.toml -j $(THREADS) --record --out build/signoff/kauri_sched || status=1; \
 	$(MAKE) own-checks || status=1; \
-	signoff run signoff/kauri_sched_eco.toml -j $(THREADS) --out build/signoff/kauri_sched_eco || status=1; \
+	signoff run signoff/kauri_sched_eco.toml -j $(THREADS) --record --out build/signoff/kauri_sched_eco || status=1; \
 	$(MAKE) eco-budget eco-scan-sim || status=1; \
 	exit $$status
 
