@@ -3,7 +3,16 @@
 import glob
 import os
 import re
+import sys
+
 import pya
+
+
+def stop(message):
+    # KLayout ends a script that raises SystemExit with a message with exit
+    # code 0, so a failure is written out and ends with code 1 here.
+    sys.stderr.write(message + "\n")
+    sys.exit(1)
 
 platform = ""
 for candidate in (os.environ.get("ASAP7_PLATFORM", ""),
@@ -13,7 +22,7 @@ for candidate in (os.environ.get("ASAP7_PLATFORM", ""),
         platform = candidate
         break
 if not platform:
-    raise SystemExit("ASAP7 platform not found")
+    stop("ASAP7 platform not found")
 
 # Cell sizes from the LEF views
 sizes = {}

@@ -1,7 +1,16 @@
 # Routing picture of a kauri_sched GDS: signal layers M2 to M7, one colour each,
 # over the macros' outlines.
 # klayout -zz -r scripts/route_image.py -rd gds=X.gds -rd png=X.png
+import sys
+
 import pya
+
+
+def stop(message):
+    # KLayout ends a script that raises SystemExit with a message with exit
+    # code 0, so a failure is written out and ends with code 1 here.
+    sys.stderr.write(message + "\n")
+    sys.exit(1)
 
 # ASAP7 GDS layers: M2 to M7 are layers 20 to 70, datatype 0, in the kit's
 # layer map. A layer that the GDS lacks stops the script.
@@ -21,7 +30,7 @@ layout = view.cellview(0).layout()
 found = 0
 for name, number, colour in layers:
     if layout.find_layer(number, 0) is None:
-        raise SystemExit(f"route_image: {name} ({number}/0) is not in {gds}")
+        stop(f"route_image: {name} ({number}/0) is not in {gds}")
     node = pya.LayerPropertiesNode()
     node.source = f"{number}/0@1"
     node.name = name
