@@ -385,5 +385,11 @@ with pin loads only; views written before that (runs/15 and earlier) are
 optimistic by about 150 ps at SS. The base revision's views of the fixed
 route (runs/16) time the block's worst internal setup path at SS at
 -65.6 ps, as the sign-off's check does on the same wiring, so the block does
-not yet meet 800 MHz at SS; the SS model carries that. The ECO revision's
-views are not written yet.
+not yet meet 800 MHz at SS; the SS model carries that. The release's base
+revision (runs/17, runs/18) reads -67.3 ps in the sign-off. The ECO revision's
+views were written from its final database in runs/18. Its worst internal
+setup path at SS is -341.7 ps in the sign-off, on the path by which one
+channel's activate candidate enters the other channel's shared count, and
+one scan path misses hold at FF by 0.075 ps; the ECO revision therefore
+does not meet 800 MHz at SS with the mode bit's logic in place, whatever the
+bit's value, since the bit selects the function and not the path.

@@ -41,6 +41,13 @@ at SS with the 5% derates and 40 ps of setup uncertainty.
      - -4.8
      - ``channel0.entry_access_ready[3]`` to ``channel0.entry_other_ready[9]``
 
+   * - Queue fields on the free clock with a load enable in place of
+       their per-entry clock gates (trial, not kept)
+     - ``make place`` on a copy of commit dfae52f with the change, runs/18
+     - +46.7 (+58.0 for the same stage of the kept RTL)
+     - the placement's global route ended with an overflow of 25 after 50
+       extra iterations, and the outline grew past the goal; see runs/18
+
 The back-end rows come from the unit's own synthesis and placement harness,
 which is not part of the repository, with SLVT logic and LVT flops. The
 whole-design rows come from the project's flow, which synthesises in LVT and

@@ -52,3 +52,9 @@ groute_09,17_clean_rebuild.rst,5a558fb (clean rebuild; 15% slew margin at global
 droute_09,17_clean_rebuild.rst,5a558fb (clean rebuild; 15% slew margin at global route),24,detailed route (unbounded; converged after iteration 5),72054,63765,-0.0715,-9.5755,,-0.0013,0,38985 / 8432 / 6921 / 292 / 8 / 0 router violations,,,
 fix_11,17_clean_rebuild.rst,5a558fb,24,post-route fixes by threshold-voltage swap (790 setup / 29 slew / 17 hold swaps),72054,63765,-0.0673,-6.1354,,0.0000,,0 router violations,,,0.190
 signoff_17,17_clean_rebuild.rst,5a558fb,24,whole sign-off run on the clean rebuild (SIGNOFF FAIL: electrical failed on four emptied pending rows; slack and drc open; 25 passed),72033,,-0.0673,-6.123,-0.0673,+0.00003 (FF),0,6 DRC markers in the kit's macro abstracts; routing and LVS clean,,,
+place_18_fields,18_eco_route_rounds.rst,dfae52f with the queue fields on the free clock (trial; not kept),24,detailed placement (placement's global route: overflow 25 after 50 extra iterations; die 38459 um2 over the 38300 goal),74816,64900,-0.0008,-0.0008,+0.0467,,25,not routed,,0.50,
+eco_droute_18,18_eco_route_rounds.rst,9143085 (ECO route in rounds on the layout of runs/17),24,ECO detailed route in rounds (89 violations after a 3-iteration first round; 0 after the second with 107 nets released),71466,,,,,,0,0 router violations,,,
+eco_fix_trial_18,18_eco_route_rounds.rst,9143085 (trial; not kept),24,flavour fixes of the base on the ECO final database (483 setup and 4 slew swaps),71466,,-0.1851,-15.628,,-0.0001,,0 router violations,,,
+signoff_eco_18,18_eco_route_rounds.rst,cfcb7e2 (ECO layout of runs/18 on the base of 5a558fb),24,whole sign-off run of the ECO revision (SIGNOFF FAIL before its pending rows: drc / slack / electrical; 26 passed),71466,,-0.3417,-27.9,-0.3417,-0.000075 (FF),0,6 DRC markers in the kit's macro abstracts; routing and LVS clean,,,
+signoff_18,18_eco_route_rounds.rst,cfcb7e2 (build of 5a558fb),24,whole sign-off run of the base with the shared configuration (SIGNOFF OPEN; 25 passed),72033,,-0.0673,-6.123,-0.0673,+0.00003 (FF),0,6 DRC markers in the kit's macro abstracts; routing and LVS clean,,,
+release_18,18_eco_route_rounds.rst,992644c (release 1.0; stages of the build of 5a558fb up to date),24,make signoff of both revisions (base SIGNOFF OPEN 25 passed; ECO SIGNOFF OPEN 26 passed; own loop skew check fails),72033,,-0.0673,-6.123,-0.0673,+0.00003 (FF),0,6 DRC markers in the kit's macro abstracts; routing and LVS clean,,,
