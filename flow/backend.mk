@@ -1,7 +1,7 @@
 # kauri_sched back end: clock tree, routing, finishing and hand-off views
 # Included by the Makefile, after the placement stages.
 
-.PHONY: cts groute droute fix finish gds views
+.PHONY: cts groute droute fix repair reroute finish gds views
 
 FINAL := $(BUILD)/final
 CORNERS := SS FF TT
@@ -67,6 +67,39 @@ $(BUILD)/9_fix.hash: $(BUILD)/9_droute.odb $(BUILD)/reports/9_droute.spef $(SDC)
 $(BUILD)/9_fix.odb: $(BUILD)/9_fix.hash
 	INPUT_DB=$(BUILD)/9_droute.odb SPEF=$(BUILD)/reports/9_droute.spef SDC=$(SDC) OUTPUT_DB=$@ REPORT_DIR=$(BUILD)/reports \
 	$(STAGE_TIME) $(OPENROAD) flow/vt_fix.tcl 2>&1 | tee $(BUILD)/logs/9_fix.log; test $${PIPESTATUS[0]} -eq 0
+
+# Sizing and buffering on the extracted route
+# The flavour swaps leave paths through weak drivers on long wires and
+# drivers over the slew limit that are SLVT already (runs/16). The repair
+# sizes and buffers them, and its nets are routed again with every other
+# wire held, in rounds as for the ECO revision (flow/eco_route_rounds.sh).
+# The finish takes the fixed database until that route converges (runs/19),
+# so these two stages are built only when named.
+repair: $(BUILD)/9_repair.odb
+reroute: $(BUILD)/9_reroute.odb
+
+$(BUILD)/9_repair.hash: $(BUILD)/9_fix.odb $(BUILD)/reports/9_droute.spef $(SDC) flow/route_repair.tcl flow/layer_adjust.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(BUILD)/9_repair.odb: $(BUILD)/9_repair.hash
+	INPUT_DB=$(BUILD)/9_fix.odb SPEF=$(BUILD)/reports/9_droute.spef SDC=$(SDC) OUTPUT_DB=$@ REPORT_DIR=$(BUILD)/reports \
+	$(STAGE_TIME) $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(BUILD)/logs/9_repair.log; test $${PIPESTATUS[0]} -eq 0
+
+# The first round routes every changed net and is bounded; each later round
+# starts from the last one's wiring and routes the nets near its markers.
+REROUTE_ROUNDS ?= 6
+REROUTE_MARGIN ?= 0.5
+REROUTE_FIRST_ITERATIONS ?= 8
+REROUTE_ROUND_ITERATIONS ?= 8
+
+$(BUILD)/9_reroute.hash: $(BUILD)/9_repair.odb flow/eco_route.tcl flow/eco_route_rounds.sh flow/marker_nets.tcl flow/dump_guides.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(DROUTE_END_ITERATION) $(REROUTE_ROUNDS) $(REROUTE_FIRST_ITERATIONS) $(REROUTE_ROUND_ITERATIONS) continue $(REROUTE_MARGIN))
+
+$(BUILD)/9_reroute.odb: $(BUILD)/9_reroute.hash
+	INPUT_DB=$(BUILD)/9_repair.odb OUTPUT_DB=$@ REPORT_DIR=$(BUILD)/reports LOG_DIR=$(BUILD)/logs \
+	OPENROAD="$(OPENROAD)" ROUNDS=$(REROUTE_ROUNDS) FIRST_ITERATIONS=$(REROUTE_FIRST_ITERATIONS) \
+	ROUND_ITERATIONS=$(REROUTE_ROUND_ITERATIONS) END_ITERATION=$(DROUTE_END_ITERATION) CONTINUE=1 CONTINUE_MARGIN=$(REROUTE_MARGIN) \
+	$(STAGE_TIME) bash flow/eco_route_rounds.sh 2>&1 | tee $(BUILD)/logs/9_reroute.log; test $${PIPESTATUS[0]} -eq 0
 
 # Fill, final database, DEF, netlist and SDC
 # The sign-off reads the database under its hand-off name, a hard link.

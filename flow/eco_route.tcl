@@ -29,6 +29,39 @@ if {[info exists ::env(RELEASE)] && [file exists $::env(RELEASE)]} {
     close $listed
 }
 
+# Guides
+# A route does not keep the guides of the nets it draws, so a round that
+# starts from an earlier round's wiring takes its released nets' guides from
+# the placed database, written by flow/dump_guides.tcl into GUIDES.
+if {[info exists ::env(GUIDES)]} {
+    set tech_layers [dict create]
+    foreach layer [$tech getLayers] {
+        dict set tech_layers [$layer getName] $layer
+    }
+    set guide_file [open $::env(GUIDES)]
+    set restored 0
+    set restored_nets [dict create]
+    while {[gets $guide_file line] >= 0} {
+        lassign $line name layer via x0 y0 x1 y1 congested
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "$name, in $::env(GUIDES), is not in the database"
+        }
+        if {[$net getWire] ne "NULL"} {
+            error "$name has a wire, so its guides cannot be restored"
+        }
+        if {![dict exists $restored_nets $net] && [llength [$net getGuides]]} {
+            continue
+        }
+        dict set restored_nets $net 1
+        set via_layer [expr {$via eq "" ? "NULL" : [dict get $tech_layers $via]}]
+        odb::dbGuide_create $net [dict get $tech_layers $layer] $via_layer [odb::Rect x $x0 $y0 $x1 $y1] $congested
+        incr restored
+    }
+    close $guide_file
+    puts "eco_route: $restored guides restored on [dict size $restored_nets] nets"
+}
+
 proc wire_digest {wire} {
     set words {}
     for {set i 0} {$i < [$wire length]} {incr i} {

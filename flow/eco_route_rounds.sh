@@ -10,13 +10,23 @@
 # END_ITERATION, or to the end when that is empty, where eco_route.tcl stops
 # on any violation left.
 #
+# With CONTINUE=1 each round after the first starts from the last round's
+# routed database instead, and releases every net with wiring within
+# CONTINUE_MARGIN um of its markers (flow/marker_nets.tcl), with their guides
+# taken from INPUT_DB (flow/dump_guides.tcl). Routing some 2,700 nets from
+# the placed database again in each round left 16 and 20 violations at new
+# places each time, and releasing only the nets that the markers name left
+# 37 after four iterations (runs/19).
+#
 # Environment: INPUT_DB, OUTPUT_DB, REPORT_DIR, LOG_DIR, OPENROAD, ROUNDS,
-# FIRST_ITERATIONS, ROUND_ITERATIONS, END_ITERATION (may be empty).
+# FIRST_ITERATIONS, ROUND_ITERATIONS, END_ITERATION (may be empty), CONTINUE
+# (0 unless set), CONTINUE_MARGIN.
 set -euo pipefail
 
 : "${INPUT_DB:?}" "${OUTPUT_DB:?}" "${REPORT_DIR:?}" "${LOG_DIR:?}" "${OPENROAD:?}"
 : "${ROUNDS:?}" "${FIRST_ITERATIONS:?}" "${ROUND_ITERATIONS:?}"
 END_ITERATION=${END_ITERATION:-}
+CONTINUE=${CONTINUE:-0}
 
 stage=$(basename "${OUTPUT_DB%.odb}")
 release=$REPORT_DIR/$stage.release.txt
@@ -24,6 +34,8 @@ summary=$REPORT_DIR/$stage.rounds.txt
 : > "$release"
 : > "$summary"
 
+round_input=$INPUT_DB
+guides=
 for round in $(seq 1 "$ROUNDS"); do
     round_db=${OUTPUT_DB%.odb}_round$round.odb
     round_stage=$(basename "${round_db%.odb}")
@@ -38,8 +50,8 @@ for round in $(seq 1 "$ROUNDS"); do
     released=$(grep -c . "$release" || true)
     echo "eco_route_rounds: round $round, $released nets released, bound '${bound:-none}'"
     rm -f "$round_report"
-    env INPUT_DB="$INPUT_DB" OUTPUT_DB="$round_db" REPORT_DIR="$REPORT_DIR" RELEASE="$release" \
-        ${bound:+END_ITERATION=$bound} \
+    env INPUT_DB="$round_input" OUTPUT_DB="$round_db" REPORT_DIR="$REPORT_DIR" RELEASE="$release" \
+        ${bound:+END_ITERATION=$bound} ${guides:+GUIDES=$guides} \
         $OPENROAD flow/eco_route.tcl 2>&1 | tee "$LOG_DIR/$round_stage.log"
     test "${PIPESTATUS[0]}" -eq 0
 
@@ -77,6 +89,19 @@ for round in $(seq 1 "$ROUNDS"); do
     if [ -z "$nets" ]; then
         echo "eco_route_rounds: round $round ends on $violations violations that name no signal net" >&2
         exit 1
+    fi
+    if [ "$CONTINUE" = 1 ]; then
+        : "${CONTINUE_MARGIN:?}"
+        env INPUT_DB="$round_db" REPORT="$round_report" MARGIN="$CONTINUE_MARGIN" OUT="$release.near" \
+            $OPENROAD flow/marker_nets.tcl 2>&1 | tee "$LOG_DIR/${round_stage}_near.log"
+        test "${PIPESTATUS[0]}" -eq 0
+        { cat "$release.near"; echo "$nets"; } | sort -u | grep . > "$release" || true
+        guides=$REPORT_DIR/${round_stage}.guides.txt
+        env INPUT_DB="$INPUT_DB" NETS="$release" GUIDES="$guides" \
+            $OPENROAD flow/dump_guides.tcl 2>&1 | tee "$LOG_DIR/${round_stage}_guides.log"
+        test "${PIPESTATUS[0]}" -eq 0
+        round_input=$round_db
+        continue
     fi
     before=$(grep -c . "$release" || true)
     { cat "$release"; echo "$nets"; } | sort -u | grep . > "$release.new" || true
