@@ -48,6 +48,12 @@ at SS with the 5% derates and 40 ps of setup uncertainty.
      - the placement's global route ended with an overflow of 25 after 50
        extra iterations, and the outline grew past the goal; see runs/18
 
+   * - Sizing and buffering on the routed base, on the route's SPEF
+       (stage; its route has not converged)
+     - ``make repair``, commit f7b6acb with the stage, runs/19
+     - -39.4 (the resizer's estimate; -67.3 before)
+     - endpoint ``channel1.entry_access_ready[0]``
+
 The back-end rows come from the unit's own synthesis and placement harness,
 which is not part of the repository, with SLVT logic and LVT flops. The
 whole-design rows come from the project's flow, which synthesises in LVT and

@@ -58,3 +58,7 @@ eco_fix_trial_18,18_eco_route_rounds.rst,9143085 (trial; not kept),24,flavour fi
 signoff_eco_18,18_eco_route_rounds.rst,cfcb7e2 (ECO layout of runs/18 on the base of 5a558fb),24,whole sign-off run of the ECO revision (SIGNOFF FAIL before its pending rows: drc / slack / electrical; 26 passed),71466,,-0.3417,-27.9,-0.3417,-0.000075 (FF),0,6 DRC markers in the kit's macro abstracts; routing and LVS clean,,,
 signoff_18,18_eco_route_rounds.rst,cfcb7e2 (build of 5a558fb),24,whole sign-off run of the base with the shared configuration (SIGNOFF OPEN; 25 passed),72033,,-0.0673,-6.123,-0.0673,+0.00003 (FF),0,6 DRC markers in the kit's macro abstracts; routing and LVS clean,,,
 release_18,18_eco_route_rounds.rst,992644c (release 1.0; stages of the build of 5a558fb up to date),24,make signoff of both revisions (base SIGNOFF OPEN 25 passed; ECO SIGNOFF OPEN 26 passed; own loop skew check fails),72033,,-0.0673,-6.123,-0.0673,+0.00003 (FF),0,6 DRC markers in the kit's macro abstracts; routing and LVS clean,,,
+repair_19,19_route_repair.rst,f7b6acb with flow/route_repair.tcl (build of 5a558fb),24,sizing and buffering repair on the route's SPEF (the resizer's estimate; 467 cells added and 173 resized; 2408 nets to route again),72033,,-0.0394,,,+0.0020,0,not routed,,,
+reroute_19_restart,19_route_repair.rst,f7b6acb with flow/route_repair.tcl (stopped),24,held-wire route of the repair's nets with each round from the placed database (586 / 16 / 20 violations after rounds 1 to 3; stopped in round 4),72033,,,,,,,20 router violations,,,
+skew_trial_19,19_route_repair.rst,f7b6acb (scratch session; not kept),24,field gates and their branches to SLVT with the tree buffers above them (flavour only),72033,,-0.0591,-4.223,,-0.0008,,,,,
+reroute_19_continue,19_route_repair.rst,6c75938,24,held-wire route of the repair's nets continuing from the last round with the nets within 0.5 um of its markers released (91 violations after round 1 of 8 iterations; 130 after round 2; stopped),72033,,,,,,,130 router violations,,,

@@ -24,8 +24,12 @@ pins, with the APB registers and parameter crossing at the east edge.
 
 Release 1.0 is commit 992644c: the first commit at which one `make
 signoff` ran both revisions through every sign-off check and the project's
-own checks (runs/18). Later commits change only records, documentation and
-the picture and excerpt scripts, none of them an input of a stage or check.
+own checks (runs/18). The commits after it up to f7b6acb change only records,
+documentation and the picture and excerpt scripts. Later ones add the base's
+repair and reroute stages (runs/19), which the finish does not take yet, and
+options in the ECO revision's route scripts, so a `make signoff` on them
+routes the ECO revision again. The figures below come from the release
+run unless a row names another.
 The `make signoff` target itself ends with an error, since the project's
 loop skew check fails (listed in `signoff/pending`). **Neither revision is signed off.** The base reads
 **SIGNOFF OPEN**: everything it fails stands in `signoff/pending`. The ECO
@@ -87,6 +91,20 @@ was stopped past its time limit. The OR of the next flags exists in the base
 only as the activate flags' D inputs; a patch for that RTL has to reuse them
 by name. That, and the layout and timing of the trial, are the next step
 (runs/18).
+
+After the release, a sizing and buffering repair on the routed base was
+added as a stage of its own (`flow/route_repair.tcl`, `make repair`, runs/19).
+On the route's SPEF it took setup from -67.3 ps on 327 endpoints to -39.4 ps
+on 16 at its own estimate, with 467 cells added and 173 resized, and it
+buffered 225 nets for slew. Its 2,408 changed nets are routed again with
+every other wire held (`make reroute`). Restarting each round from the
+placed database left 16 and 20 violations at new places. Continuing from
+the last round's wiring with the nets within 0.5 um of its markers
+released went from 91 violations after the first round to 130 after the
+second, so the route has not converged. The finish therefore still takes the fixed database of runs/17,
+and the release figures above stand. Making the field registers' clock
+branch faster in scratch sessions gained at most 8 ps on the worst path
+(runs/19).
 
 A trial of the loop's fix that runs/17 named, the queue fields on the free
 clock with a load enable, was cycle-exact on the bench but grew the outline
@@ -152,7 +170,7 @@ layout within the 400-cell budget that leaves macros, pins, outline, clock
 tree and placement of the base as they were, and its equivalence to the
 resynthesized ECO RTL.
 Open: setup timing of the base (the command-selection loop above all,
--67.3 ps) and of the ECO revision (-341.7 ps, the cross-channel candidate
+-67.3 ps; the repair of runs/19 awaits a converged route) and of the ECO revision (-341.7 ps, the cross-channel candidate
 path, which needs a change to the ECO RTL), the loop skew, slew at SS (36
 and 61 pins), one PHY output (-7.4 and -22.0 ps), the ECO's scan hold at FF
 (-0.075 ps), the kit abstracts' DRC markers, and a rebuild of both
@@ -174,6 +192,13 @@ Known weaknesses:
   load enable was tried and not kept: it overflowed the placement's global
   route and grew the outline past its goal, and other start points miss by
   47 to 51 ps anyway (runs/18).
+- The repair stage of runs/19 names 1,279 nets to route again, but 2,408
+  had lost their wires by its end: the resizer's edits in moves that it
+  undid drop wires too. The route takes every net without a wire, so none
+  is left open, but the stage's own count is short.
+- The route scripts gained options for the base's repair route (runs/19).
+  Their defaults behave as before, but their content is an input of the ECO
+  revision's route stage, so `make signoff` routes the ECO revision again.
 - OpenSTA's worst-slack query disagrees with `report_checks` after cells
   are replaced in a session (-360.1 against -65.6 ps in the fix stage,
   -1,151.4 against -86.5 ps in runs/14); the fix stage takes its figures
