@@ -216,7 +216,11 @@ its markers released (``CONTINUE=1`` in ``flow/eco_route_rounds.sh``, with
      - 15,186 / 7,086 / 6,594 / 1,768 / 810 / 451 / 216 / 167 / 130
      - 2,821 s
 
-The first four iterations gave the same counts as on 12 threads. 
+The first four iterations gave the same counts as on 12 threads. The second
+run wrote its round logs and reports under the same names, so those of the
+first settings' first two rounds are gone and their counts above come from
+the console.
+
 The stage was stopped after its second round, which ended worse than the
 first. It released 2,329 nets for 91 markers, about as many as the first
 round routed, because the 0.5 um margin on three layers takes in most of
@@ -227,6 +231,12 @@ round, and the margin's size. A plain incremental ``detailed_route`` of the
 repair's nets, which may move any wire as the base's route did, is the other
 way; on this block it tiles the whole die in each iteration (about 45
 minutes and 35 GB an iteration in runs/16).
+
+A scratch round from the first round's wiring with a 0.2 um margin
+released 1,083 nets for the same 91 markers and read 8,777 / 3,687 / 2,950 /
+1,047 / 470 / 253 violations after six iterations on 14 threads (33
+minutes), so a smaller margin alone still routes far more than the markers
+need. It was stopped there.
 
 ``flow/marker_nets.tcl`` was seen to stop on a report without markers
 (``no marker box read from empty.rpt``), and ``flow/dump_guides.tcl`` on a

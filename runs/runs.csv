@@ -62,3 +62,4 @@ repair_19,19_route_repair.rst,f7b6acb with flow/route_repair.tcl (build of 5a558
 reroute_19_restart,19_route_repair.rst,f7b6acb with flow/route_repair.tcl (stopped),24,held-wire route of the repair's nets with each round from the placed database (586 / 16 / 20 violations after rounds 1 to 3; stopped in round 4),72033,,,,,,,20 router violations,,,
 skew_trial_19,19_route_repair.rst,f7b6acb (scratch session; not kept),24,field gates and their branches to SLVT with the tree buffers above them (flavour only),72033,,-0.0591,-4.223,,-0.0008,,,,,
 reroute_19_continue,19_route_repair.rst,6c75938,24,held-wire route of the repair's nets continuing from the last round with the nets within 0.5 um of its markers released (91 violations after round 1 of 8 iterations; 130 after round 2; stopped),72033,,,,,,,130 router violations,,,
+reroute_19_margin02,19_route_repair.rst,8eb9639 (scratch round; not kept),24,held-wire round from round 1 of the continued route with the nets within 0.2 um of its 91 markers released (1083 nets; 253 violations after six iterations; stopped),72033,,,,,,,253 router violations,,,
