@@ -234,7 +234,7 @@ a core reset would name a miss-buffer entry that no longer exists. L2 must
 treat every request that has not completed when ``rst_n`` falls as lost.
 Every ``ready`` and ``valid`` output of the core domain drops as soon as
 ``rst_n`` falls, and ``ready`` returns within 300 cycles of ``clk`` after the
-release.
+later of the two releases.
 
 PHY
 ---
@@ -320,9 +320,10 @@ Software must set or clear the bit only while both channels are disabled and
 idle, as for the timing fields, because the order of ACTs around a change is
 not specified. For example, write ``CONTROL`` with bits 1:0 clear, wait until
 ``STATUS`` reads 0x3, write 0x0000_0100, then 0x0000_0103 to enable both
-channels again. A written value is in force in the core within 8 cycles of
-``pclk``. A core reset alone keeps the bit. A reset of the APB domain alone
-clears it with the rest of ``CONTROL``, so a system with the second-source part
+channels again. Start polling ``STATUS`` no earlier than 11 cycles of ``pclk``
+after the write that clears the enables (8 for the write to take effect and 3
+for the ``STATUS`` lag). A core reset alone keeps the bit. A reset of the APB
+domain alone clears it with the rest of ``CONTROL``, so a system with the second-source part
 must stop traffic before it resets the APB domain alone and write ``CONTROL``
 and the timing registers again before traffic restarts.
 

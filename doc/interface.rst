@@ -2,7 +2,9 @@ Kauri-SCHED interface
 =====================
 
 This is what an agent at the ports of ``kauri_sched`` sees. Every output is
-registered and gated by its domain's reset. Every field of an output port is zero
+registered, and every output except ``apb_prdata`` is gated by its domain's
+reset. While ``presetn`` is low, ``apb_prdata`` can hold any value until the
+first edge of ``pclk``. Every field of an output port is zero
 in a cycle in which its ``valid`` is low (``phyN_cmd_id`` has its own rule), so
 the ports can be compared cycle by cycle against the reference model.
 
@@ -251,7 +253,9 @@ Where requests meet
 
 Requests meet on a line, on a metadata word, on a set, on a bank, on the miss
 buffer, on the completion ports and with a refresh. The outcome is fixed in every case, except
-where the table says that the order is free.
+where the table says that the order is free. Where the table calls an order
+free, L2 must not rely on it, but the pipeline in *Kauri-SCHED specification*
+still fixes it cycle by cycle.
 
 .. list-table::
    :header-rows: 1
@@ -259,8 +263,9 @@ where the table says that the order is free.
    * - Case
      - Outcome
    * - reads and writes of one line on one channel
-     - commands issue and requests complete in arrival order; a request issues
-       nothing while an older request of its line is queued
+     - commands issue and requests complete in arrival order, except that a
+       request that finds its line cleared, read or write, completes at once;
+       a request issues nothing while an older request of its line is queued
    * - a read after a write of the same line
      - the read takes the write's burst count, even before the write's
        metadata reaches the macro
@@ -330,10 +335,14 @@ where the table says that the order is free.
 Registers
 ---------
 
-Registers are 32 bits wide on ``pclk``. Unused bits read as 0. Every write
-takes effect in the core within 8 cycles of ``pclk`` after its transfer ends.
-Change the timing fields and the mode bit only while both channels are
-disabled and idle.
+Registers are 32 bits wide on ``pclk``. Unused bits and unmapped addresses
+read as 0. Every write takes effect in the core within 8 cycles of ``pclk``
+after its transfer ends. Change the timing fields and the mode bit only while
+both channels are disabled and idle. Refresh may go on meanwhile. Refresh PREs
+do not count against idle here, and one issued while the new values cross
+loads the old or the new value. Start polling ``STATUS`` no earlier than 11
+cycles of ``pclk`` after the write that clears the enables (8 for the write to
+take effect and 3 for the ``STATUS`` lag).
 
 .. list-table::
    :header-rows: 1

@@ -51,11 +51,13 @@ write-back register is empty, and that register empties only through the fill
 request port. The APB registers keep their values. After
 the release, each channel walks its 256 tag rows and writes them invalid, and
 the core waits for a fresh copy of the parameter bundle (see below). Only then
-do the ``l2_req*_ready`` outputs rise, within 300 cycles of the release.
+do the ``l2_req*_ready`` outputs rise, within 300 cycles of ``clk`` after the
+later of the two releases (``rst_n`` and ``presetn``).
 
 A reset of the APB domain alone returns the registers to their defaults. The
 core keeps running on the bundle copy that it holds, and takes the default
-values at the next handshake. While ``presetn`` is low ``apb_pready`` is low,
+values at the next handshake, within 8 cycles of ``pclk`` after ``presetn`` is
+released. While ``presetn`` is low ``apb_pready`` is low,
 so no APB transfer completes.
 
 After a core reset every bank's state is unknown, because the device may still
@@ -540,6 +542,9 @@ must not raise it again before ``refresh_ack`` has fallen. Requests are still
 accepted and looked up during a refresh. Their row-hit bits follow the PRE
 rules above. The oldest-entry count keeps running, so a request that waited
 through a refresh is usually overdue when the refresh ends.
+
+The PHY need not be reset with ``rst_n``. ``refresh_ack`` is low during a core
+reset, and a request still high after it is served as a new one.
 
 Why the loop is one cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~
