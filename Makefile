@@ -33,8 +33,12 @@ NETLIST := $(BUILD)/synth/kauri_sched.v
 
 synth: $(NETLIST)
 
+# Only the top and the file list of design.json feed synthesis, so a new
+# bench test does not rebuild the layout.
+DESIGN_SOURCES := $(shell python3 -c 'import json; design = json.load(open("design.json")); print(design["top"], *design["files"], *design["inc"])')
+
 $(BUILD)/synth/synth.hash: design.json $(RTL_FILES) flow/synth.tcl $(FLOW_COMMON) FORCE
-	$(call stamp,$(filter-out FORCE,$^),$(QUEUE_DEPTH) $(SYNTH_VT) $(SYNTH_KEEP) $(SYNTH_PERIOD_PS))
+	$(call stamp,$(RTL_FILES) flow/synth.tcl $(FLOW_COMMON),$(QUEUE_DEPTH) $(SYNTH_VT) $(SYNTH_KEEP) $(SYNTH_PERIOD_PS) $(DESIGN_SOURCES))
 
 $(NETLIST): $(BUILD)/synth/synth.hash
 	QUEUE_DEPTH=$(QUEUE_DEPTH) NETLIST=$@ REPORT_DIR=$(BUILD)/synth RTL_FILES="$(RTL_FILES)" SYNTH_VT="$(SYNTH_VT)" \
