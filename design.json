@@ -73,7 +73,7 @@
       "+test=row_hit_race",
       "+test=blocked",
       "+test=fill_order",
-      "+test=resets",
+      "+test=resets,reset_keeps_writes",
       "+test=age_limit,overdue",
       "+test=refresh"
     ]

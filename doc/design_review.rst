@@ -218,3 +218,42 @@ Runs that do not exist yet are marked "to be named".
        offset 5 to 14 after ACTs at T, T+4 and T+9, each checked against the
        cycles the rule gives, with the activate window monitor on both PHY
        ports
+   * - R18
+     - A write of line L with 3 bursts completes, the word of L's page is
+       dirty in the cache, and a core reset alone follows. The reset cleared
+       the dirty bits and the walk wrote every tag invalid, so a later read of
+       L fetched the memory side's stale entry and issued 2 RDs.
+     - serious
+     - A core reset alone keeps the metadata cache, the write-combining
+       register and the write-backs in the block. Only a cold reset, with
+       ``presetn`` also low, clears them and walks the tags (Clocks and
+       resets).
+     - none
+     - bench ``test=reset_keeps_writes``
+   * - R19
+     - With the cache kept, the write-combining register holds line A's
+       dirty word, and a write hit to another set merges at M3 in cycle r
+       with an eviction write of A due. ``rst_n`` falls late in cycle r. The
+       synchronizer's reset reaches the data macro's write enable before the
+       edge but the register's enable after it, so the macro keeps A's old
+       word, the register takes the new merge, and A's completed write is
+       lost.
+     - serious
+     - The core logic takes its reset through two flops and holds it for a
+       second edge, so it changes only at edges. The fill request port drops
+       with that reset, so the port and the miss buffer agree on every
+       transfer.
+     - none
+     - bench ``test=reset_keeps_writes`` (resets timed against the model in
+       mid-traffic); the torn edge itself is shown by reasoning only
+   * - R20
+     - Slot 2 of an install writes the macros in the last cycle before the
+       logic's reset, and the reset clears the M2 and M3 slot-2 flags, so the
+       replacement row keeps the old victim dirty and a later install writes
+       the new line's word back.
+     - minor
+     - The slot-2 flags and the M2 and M3 addresses are cleared only by a
+       cold reset, so the row write lands during the reset.
+     - none
+     - bench ``test=reset_keeps_writes``: resets 0, 1 and 2 cycles after a
+       slot 2, then new pages in the set

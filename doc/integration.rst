@@ -228,13 +228,22 @@ Resets
 ``rst_n`` and ``presetn`` can be asserted at any time, without a clock. Each
 is released through a two-stage synchronizer inside the block. In functional
 mode the path from each pin to its synchronizer is held to 1.25 ns and has no
-hold check, so the chip may release the reset at any point in the cycle. The
-fill agent must be reset with ``rst_n``, because a fill response from before
-a core reset would name a miss-buffer entry that no longer exists. L2 must
-treat every request that has not completed when ``rst_n`` falls as lost.
-Every ``ready`` and ``valid`` output of the core domain drops as soon as
-``rst_n`` falls, and ``ready`` returns within 300 cycles of ``clk`` after the
-later of the two releases.
+hold check, so the chip may release the reset at any point in the cycle. At
+power-up and after scan test both resets must be low together for at least
+two cycles of ``clk``, because only such a cold reset clears the metadata
+cache. The fill agent must be reset with ``rst_n``, because a fill response
+from before a core reset would name a miss-buffer entry that no longer exists.
+It must hold ``fill_req_ready`` low while it is in reset, change it only after
+edges of ``clk``, complete every write-back that it has taken, and apply the
+write-backs of one line in the order taken, because the block keeps no other
+copy of their words. L2 must treat every request that has not completed when
+``rst_n`` falls as lost, and write such a line again before it reads it. A
+write that has completed stays in force, because a core reset alone keeps the
+metadata cache. Every ``ready`` and ``valid`` output of the core domain but
+``fill_req_valid`` drops as soon as ``rst_n`` falls, and ``fill_req_valid``
+two or three cycles later. ``ready`` returns within 64 cycles of ``clk``
+after the later of the two releases, or within 300 after a cold reset, which
+walks the tag rows.
 
 PHY
 ---

@@ -280,8 +280,8 @@ same one.
 What the models leave out
 -------------------------
 
-- Resets of either domain, the tag walk after a core reset, and the parameter
-  handshake. The models start from an empty cache after reset.
+- Resets of either domain, the tag walk after a cold reset, and the parameter
+  handshake. The models start from an empty cache.
 - The back end: the request queue is a sink, and row-hit bits, the command pick
   and the bank timers are not modelled.
 - Rates and latencies (write acceptance rates, the five-cycle hit latency).

@@ -37,22 +37,54 @@ Clocks and resets
 In scan shift both clocks run at 10 ns. ``rst_n`` resets the core domain and
 ``presetn`` the APB domain, both active low. Each reset is asserted
 asynchronously and released through a two-stage synchronizer in its own domain.
-The flops use a synchronous reset from the synchronizer output, because the
-kit's scan flops have no asynchronous reset. The synchronizer output is also
-used to gate every ``ready`` and ``valid`` output of its domain, so a port drops
-its handshake in the same instant as the reset input falls, well before the
-synchronous reset has acted.
+The flops use a synchronous reset, because the kit's scan flops have no
+asynchronous reset. The synchronizer output gates every ``ready`` and
+``valid`` output of its domain, so a port drops its handshake in the same
+instant as the reset input falls, well before the synchronous reset has acted.
+
+In the core domain the logic takes its reset from the synchronizer output
+through two more flops, and one further flop holds it for a second edge. The
+logic therefore enters reset at the second or third edge of ``clk`` after
+``rst_n`` falls and leaves it three edges after the synchronizer releases.
+Because this reset changes only at edges, a reset that falls inside a cycle
+never applies part of that cycle's update to the metadata cache, which a core
+reset alone keeps. The logic runs on until then, so a write that has not
+completed can still change its line's entry. The fill request port is gated by
+the logic's own reset and not by the synchronizer output, so the miss buffer
+and the fill agent see the same transfers at every edge. In test mode both
+resets bypass their synchronizers and these flops.
 
 A reset of the core domain alone discards every request that was accepted and
-not completed, the metadata cache contents and the bank state. L2 and the fill
-agent must be reset with ``rst_n``. It must also take fill requests without waiting for
+not completed, the miss buffer with the fills it waits for, and the bank
+state. It keeps the metadata cache: the tags and entries in the macros, the
+replacement and dirty bits, the write-combining register, and a write-back in
+the write-back register or in the fill request port's output register. A fill
+read in that output register is dropped. The cache does not change while the
+logic is in reset, except that an install that wrote its macros in the cycle
+before also writes its replacement row. Every write that completed before
+``rst_n`` fell is therefore seen by later reads of its line. A write that had
+not completed may or may not have changed the entry, so L2 must write that
+line again before it reads it. L2 and the fill agent must be reset with
+``rst_n``. The fill agent must also take fill requests without waiting for
 ``fill_rsp_ready``, because an install holds the response register until the
 write-back register is empty, and that register empties only through the fill
-request port. The APB registers keep their values. After
-the release, each channel walks its 256 tag rows and writes them invalid, and
-the core waits for a fresh copy of the parameter bundle (see below). Only then
-do the ``l2_req*_ready`` outputs rise, within 300 cycles of ``clk`` after the
-later of the two releases (``rst_n`` and ``presetn``).
+request port. The APB registers keep their values. After the release the core
+waits for a fresh copy of the parameter bundle (see below). A kept write-back
+is offered on the fill request port before any fill. The ``l2_req*_ready``
+outputs rise within 64 cycles of ``clk`` after the later of the two releases
+(``rst_n`` and ``presetn``).
+
+A core reset is cold when ``presetn`` is also low while the core logic is in
+reset. The core sees ``presetn`` through a two-stage synchronizer of its own
+in the ``clk`` domain. At power-up and after scan test the cache holds random
+state, so both resets must then be low together for at least two cycles of
+``clk``. A cold reset also discards the metadata cache. It clears the
+replacement and dirty bits, the write-combining register, the write-back
+register and the fill request port's output register, and after the release
+each channel walks its 256 tag rows and writes them invalid. Only then, and
+with the fresh bundle, do the ``l2_req*_ready`` outputs rise, within 300
+cycles of ``clk`` after the later of the two releases. A core reset alone
+that comes before the walk has ended starts the walk again.
 
 A reset of the APB domain alone returns the registers to their defaults. The
 core keeps running on the bundle copy that it holds, and takes the default

@@ -88,7 +88,7 @@ diff -ruN a/design.json b/design.json
 -      "+test=blocked",
 -      "+test=fill_order",
 +      "+test=blocked,row_hit_race",
-       "+test=resets",
+       "+test=resets,reset_keeps_writes",
 -      "+test=age_limit,overdue",
 -      "+test=refresh"
 +      "+test=refresh,age_limit,overdue",

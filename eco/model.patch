@@ -1,7 +1,7 @@
 diff -ruN a/model/kauri_sched_model.sv b/model/kauri_sched_model.sv
 --- a/model/kauri_sched_model.sv
 +++ b/model/kauri_sched_model.sv
-@@ -257,6 +257,10 @@
+@@ -259,6 +259,10 @@
    int              overdue_entry   [2];
    logic [1:0]      refresh_history [2];
    logic            refresh_ack     [2];
@@ -12,7 +12,7 @@ diff -ruN a/model/kauri_sched_model.sv b/model/kauri_sched_model.sv
  
    // Next state
  
-@@ -287,6 +291,8 @@
+@@ -289,6 +293,8 @@
    logic            overdue_next       [2];
    int              overdue_entry_next [2];
    logic            refresh_ack_next   [2];
@@ -21,7 +21,7 @@ diff -ruN a/model/kauri_sched_model.sv b/model/kauri_sched_model.sv
  
    // Metadata macros, written after all reads of the cycle
    logic [15:0]     tag_macro  [2][256][4];
-@@ -300,6 +306,8 @@
+@@ -302,6 +308,8 @@
    int              pick_index      [2];
    logic [1:0]      pick_kind       [2];
    logic [15:0]     bank_waiting    [2];
@@ -30,7 +30,7 @@ diff -ruN a/model/kauri_sched_model.sv b/model/kauri_sched_model.sv
    logic            forced_write    [2];
    logic            combine_written [2];
  
-@@ -404,13 +412,73 @@
+@@ -406,13 +414,73 @@
      return install.valid && install.channel == 1'(channel) && install.line[7:0] == set;
    endfunction
  
@@ -105,7 +105,7 @@ diff -ruN a/model/kauri_sched_model.sv b/model/kauri_sched_model.sv
      logic        column_found;
      logic        other_found;
      int          column_index;
-@@ -452,11 +520,6 @@
+@@ -454,11 +522,6 @@
        return;
      end
  
@@ -117,7 +117,7 @@ diff -ruN a/model/kauri_sched_model.sv b/model/kauri_sched_model.sv
      column_found = 1'b0;
      other_found  = 1'b0;
      column_index = 0;
-@@ -487,7 +550,7 @@
+@@ -489,7 +552,7 @@
          if (bank.activate == 6'd0
              && timers[channel].rrd_long[group] == 6'd0
              && timers[channel].rrd_short == 6'd0
@@ -126,7 +126,7 @@ diff -ruN a/model/kauri_sched_model.sv b/model/kauri_sched_model.sv
            if (!other_found || entry.age < queue[channel][other_index].age) begin
              other_found = 1'b1;
              other_index = i;
-@@ -1036,6 +1099,7 @@
+@@ -1040,6 +1103,7 @@
        overdue_entry[c]  <= 0;
        refresh_history[c] <= '0;
        refresh_ack[c]    <= 1'b0;
@@ -134,17 +134,17 @@ diff -ruN a/model/kauri_sched_model.sv b/model/kauri_sched_model.sv
        timers[c]         <= '{ccd_short: TIMER_MAX, rrd_short: TIMER_MAX, read_to_write: TIMER_MAX,
                               write_to_read: TIMER_MAX, ccd_long: {4{TIMER_MAX}}, rrd_long: {4{TIMER_MAX}},
                               faw: {4{TIMER_MAX}}};
-@@ -1058,6 +1122,9 @@
-     install   <= '0;
-     writeback <= '0;
-     fill_out  <= '0;
+@@ -1054,6 +1118,9 @@
+     for (int i = 0; i < MISS_ENTRIES; i++)
+       miss[i] <= '0;
+     install <= '0;
 +    priority_channel <= 1'b0;
 +    priority_holder  <= 1'b0;
 +    shared_window    <= 1'b0;
-     cycle     <= '0;
-   endtask
+     cycle   <= '0;
  
-@@ -1103,6 +1170,8 @@
+     if (cold_reset) begin
+@@ -1115,6 +1182,8 @@
          end
        end
  
@@ -153,7 +153,7 @@ diff -ruN a/model/kauri_sched_model.sv b/model/kauri_sched_model.sv
        // Pick, issue and completions
        for (int c = 0; c < 2; c++) begin
          pick_command(c);
-@@ -1110,6 +1179,7 @@
+@@ -1122,6 +1191,7 @@
          complete_requests(c);
          acknowledge_refresh(c);
        end
@@ -161,7 +161,7 @@ diff -ruN a/model/kauri_sched_model.sv b/model/kauri_sched_model.sv
  
        // Metadata pipeline, M3 first so that M1 sees the forced write slot
        claimed = '0;
-@@ -1166,6 +1236,10 @@
+@@ -1178,6 +1248,10 @@
        overdue       <= overdue_next;
        overdue_entry <= overdue_entry_next;
        refresh_ack   <= refresh_ack_next;

@@ -8,6 +8,8 @@ module kauri_sched_model #(
 ) (
   input  logic               clk,
   input  logic               reset,
+  input  logic               cold_reset,
+  input  logic               port_reset,
   input  logic               start,
   input  kauri_pkg::params_t params,
 
@@ -1014,6 +1016,9 @@ module kauri_sched_model #(
   endtask
 
   // Reset
+  // A core reset alone keeps the metadata cache, and with it a write-back in
+  // the fill port register. A fill read there names a miss-buffer entry that
+  // the reset drops, so it goes too.
 
   task automatic reset_state();
     for (int c = 0; c < 2; c++) begin
@@ -1022,7 +1027,6 @@ module kauri_sched_model #(
       intake_count[c]   <= 0;
       read_stage[c]     <= '0;
       compare_stage[c]  <= '0;
-      combine[c]        <= '0;
       queue_age[c]      <= '0;
       last_activate[c]  <= '0;
       cleared_count[c]  <= 0;
@@ -1046,19 +1050,27 @@ module kauri_sched_model #(
       for (int b = 0; b < 16; b++)
         banks[c][b] <= '{state: BANK_UNKNOWN, row: 14'd0, activate: TIMER_MAX, column: TIMER_MAX,
                          precharge: TIMER_MAX, starve: 8'd0};
-      for (int s = 0; s < 256; s++) begin
-        plru[c][s]  <= '0;
-        dirty[c][s] <= '0;
-        for (int w = 0; w < 4; w++)
-          tag_macro[c][s][w] = '0;
-      end
     end
     for (int i = 0; i < MISS_ENTRIES; i++)
       miss[i] <= '0;
-    install   <= '0;
-    writeback <= '0;
-    fill_out  <= '0;
-    cycle     <= '0;
+    install <= '0;
+    cycle   <= '0;
+
+    if (cold_reset) begin
+      for (int c = 0; c < 2; c++) begin
+        combine[c] <= '0;
+        for (int s = 0; s < 256; s++) begin
+          plru[c][s]  <= '0;
+          dirty[c][s] <= '0;
+          for (int w = 0; w < 4; w++)
+            tag_macro[c][s][w] = '0;
+        end
+      end
+      writeback <= '0;
+      fill_out  <= '0;
+    end else if (!fill_out.write) begin
+      fill_out <= '0;
+    end
   endtask
 
   // One cycle
@@ -1172,17 +1184,23 @@ module kauri_sched_model #(
     end
   end
 
-  // Ports, low while reset is asserted
+  // Ports
+  // The handshakes drop with the reset synchronizer, a few cycles before the
+  // logic's own reset. The fill request port alone follows the logic's reset,
+  // so that its transfers and the fill port register always agree.
+  logic quiet;
 
-  assign l2_req0_ready = !reset && start && params.enable[0] && intake_count[0] < 2;
-  assign l2_req1_ready = !reset && start && params.enable[1] && intake_count[1] < 2;
+  assign quiet = reset || port_reset;
 
-  assign l2_cpl0_valid  = !reset && completion[0].valid;
-  assign l2_cpl0_id     = reset ? 10'd0 : completion[0].id;
-  assign l2_cpl0_bursts = reset ? 3'd0 : completion[0].bursts;
-  assign l2_cpl1_valid  = !reset && completion[1].valid;
-  assign l2_cpl1_id     = reset ? 10'd0 : completion[1].id;
-  assign l2_cpl1_bursts = reset ? 3'd0 : completion[1].bursts;
+  assign l2_req0_ready = !quiet && start && params.enable[0] && intake_count[0] < 2;
+  assign l2_req1_ready = !quiet && start && params.enable[1] && intake_count[1] < 2;
+
+  assign l2_cpl0_valid  = !quiet && completion[0].valid;
+  assign l2_cpl0_id     = quiet ? 10'd0 : completion[0].id;
+  assign l2_cpl0_bursts = quiet ? 3'd0 : completion[0].bursts;
+  assign l2_cpl1_valid  = !quiet && completion[1].valid;
+  assign l2_cpl1_id     = quiet ? 10'd0 : completion[1].id;
+  assign l2_cpl1_bursts = quiet ? 3'd0 : completion[1].bursts;
 
   assign fill_req_valid   = !reset && fill_out.valid;
   assign fill_req_write   = !reset && fill_out.write;
@@ -1190,23 +1208,23 @@ module kauri_sched_model #(
   assign fill_req_addr    = reset ? 23'd0 : fill_out.addr;
   assign fill_req_tag     = reset ? 3'd0 : fill_out.tag;
   assign fill_req_data    = reset ? 64'd0 : fill_out.data;
-  assign fill_rsp_ready   = !reset && start && !install.valid;
+  assign fill_rsp_ready   = !quiet && start && !install.valid;
 
-  assign phy0_cmd_valid = !reset && command[0].valid;
-  assign phy0_cmd_type  = reset ? 2'd0 : command[0].kind;
-  assign phy0_cmd_bank  = reset ? 4'd0 : command[0].bank;
-  assign phy0_cmd_addr  = reset ? 14'd0 : command[0].addr;
-  assign phy0_cmd_last  = !reset && command[0].last;
-  assign phy0_cmd_id    = reset ? 10'd0 : command_id[0];
+  assign phy0_cmd_valid = !quiet && command[0].valid;
+  assign phy0_cmd_type  = quiet ? 2'd0 : command[0].kind;
+  assign phy0_cmd_bank  = quiet ? 4'd0 : command[0].bank;
+  assign phy0_cmd_addr  = quiet ? 14'd0 : command[0].addr;
+  assign phy0_cmd_last  = !quiet && command[0].last;
+  assign phy0_cmd_id    = quiet ? 10'd0 : command_id[0];
 
-  assign phy1_cmd_valid = !reset && command[1].valid;
-  assign phy1_cmd_type  = reset ? 2'd0 : command[1].kind;
-  assign phy1_cmd_bank  = reset ? 4'd0 : command[1].bank;
-  assign phy1_cmd_addr  = reset ? 14'd0 : command[1].addr;
-  assign phy1_cmd_last  = !reset && command[1].last;
-  assign phy1_cmd_id    = reset ? 10'd0 : command_id[1];
+  assign phy1_cmd_valid = !quiet && command[1].valid;
+  assign phy1_cmd_type  = quiet ? 2'd0 : command[1].kind;
+  assign phy1_cmd_bank  = quiet ? 4'd0 : command[1].bank;
+  assign phy1_cmd_addr  = quiet ? 14'd0 : command[1].addr;
+  assign phy1_cmd_last  = !quiet && command[1].last;
+  assign phy1_cmd_id    = quiet ? 10'd0 : command_id[1];
 
-  assign phy0_refresh_ack = !reset && refresh_ack[0];
-  assign phy1_refresh_ack = !reset && refresh_ack[1];
+  assign phy0_refresh_ack = !quiet && refresh_ack[0];
+  assign phy1_refresh_ack = !quiet && refresh_ack[1];
 
 endmodule

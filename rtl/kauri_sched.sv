@@ -90,8 +90,13 @@ module kauri_sched #(
   // Reset synchronizers
   logic core_reset_n;
   logic apb_reset_n;
+  logic core_apb_reset_n;
+  logic core_reset_timed;
+  logic core_reset_held;
+  logic cold_reset_timed;
   logic reset;
   logic apb_reset;
+  logic cold_reset;
 
   reset_sync core_reset_sync (
     .clk         (clk),
@@ -107,8 +112,37 @@ module kauri_sched #(
     .reset_n_out (apb_reset_n)
   );
 
-  assign reset     = ~core_reset_n;
-  assign apb_reset = ~apb_reset_n;
+  // A core reset with presetn also low, as at power-up, is cold and discards the metadata cache
+  reset_sync core_apb_reset_sync (
+    .clk         (clk),
+    .reset_n_in  (presetn),
+    .test_mode   (test_mode),
+    .reset_n_out (core_apb_reset_n)
+  );
+
+  // The core logic enters reset two edges after the ports drop their handshakes. Its reset then
+  // changes only at edges of clk, so a reset that falls inside a cycle cannot apply part of that
+  // cycle's update to the metadata cache, which a core reset alone keeps.
+  sync_bit core_reset_edge (
+    .clk      (clk),
+    .data_in  (~core_reset_n),
+    .data_out (core_reset_timed)
+  );
+
+  sync_bit cold_reset_edge (
+    .clk      (clk),
+    .data_in  (~core_reset_n & ~core_apb_reset_n),
+    .data_out (cold_reset_timed)
+  );
+
+  // A pulse on rst_n shorter than a cycle can reach the timed reset for one edge only, so one more
+  // flop holds it for a second edge as the synchronizer alone did before.
+  always_ff @(posedge clk)
+    core_reset_held <= core_reset_timed;
+
+  assign reset      = test_mode ? ~core_reset_n : core_reset_timed | core_reset_held;
+  assign cold_reset = test_mode ? ~core_reset_n & ~core_apb_reset_n : reset & cold_reset_timed;
+  assign apb_reset  = ~apb_reset_n;
 
   // APB registers and parameter crossing
   kauri_pkg::params_t registers;
@@ -204,6 +238,7 @@ module kauri_sched #(
   miss_buffer misses (
     .clk              (clk),
     .reset            (reset),
+    .cold_reset       (cold_reset),
     .test_enable      (scan_en),
     .new_in_flight    (new_in_flight),
     .miss_credit      (miss_credit),
@@ -270,6 +305,7 @@ module kauri_sched #(
   ) channel0 (
     .clk             (clk),
     .reset           (reset),
+    .cold_reset      (cold_reset),
     .test_enable     (scan_en),
     .params          (params),
     .accept_enable   (accepting[0]),
@@ -330,6 +366,7 @@ module kauri_sched #(
   ) channel1 (
     .clk             (clk),
     .reset           (reset),
+    .cold_reset      (cold_reset),
     .test_enable     (scan_en),
     .params          (params),
     .accept_enable   (accepting[1]),
@@ -415,12 +452,14 @@ module kauri_sched #(
   assign phy0_refresh_ack = refresh_ack[0] & core_reset_n;
   assign phy1_refresh_ack = refresh_ack[1] & core_reset_n;
 
-  assign fill_req_valid   = fill_valid & core_reset_n;
-  assign fill_req_write   = fill_write & core_reset_n;
-  assign fill_req_channel = fill_channel & core_reset_n;
-  assign fill_req_addr    = fill_addr & {23{core_reset_n}};
-  assign fill_req_tag     = fill_tag & {3{core_reset_n}};
-  assign fill_req_data    = fill_data & {64{core_reset_n}};
+  // The fill request port drops with the core logic's own reset, so its transfers and the miss
+  // buffer agree at every edge and a write-back is never lost between them.
+  assign fill_req_valid   = fill_valid & ~reset;
+  assign fill_req_write   = fill_write & ~reset;
+  assign fill_req_channel = fill_channel & ~reset;
+  assign fill_req_addr    = fill_addr & {23{~reset}};
+  assign fill_req_tag     = fill_tag & {3{~reset}};
+  assign fill_req_data    = fill_data & {64{~reset}};
   assign fill_rsp_ready   = fill_response_ready & core_reset_n;
 
   // APB domain outputs

@@ -2,7 +2,9 @@
 // install slot, a replay or the intake head. M2 compares the tags and selects the entry of every
 // way beside the macros, and M3 picks the way and sends the request to the queue, to the cleared
 // completions or to the miss buffer. Write hits merge into a write-combining register that later
-// slots write back, and lookups bypass from it, because the macros have no write mask.
+// slots write back, and lookups bypass from it, because the macros have no write mask. A core
+// reset alone keeps the cache as it is, so only a cold reset clears the dirty state and walks the
+// tag rows.
 
 module metadata_lookup #(
   parameter int QUEUE_DEPTH = 32,
@@ -10,6 +12,7 @@ module metadata_lookup #(
 ) (
   input  logic                   clk,
   input  logic                   reset,
+  input  logic                   cold_reset,
   input  logic                   test_enable,
 
   // intake head
@@ -77,18 +80,26 @@ module metadata_lookup #(
   output logic                   pipeline_empty
 );
 
-  // tag walk after reset
+  // tag walk after a cold reset
+  // The pending flag is not cleared by a core reset alone, so a walk that such a reset cuts short
+  // starts again from row 0.
   logic [7:0] walk_row;
+  logic       walk_pending;
+  logic       walking;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      walk_row  <= '0;
-      init_done <= 1'b0;
+      walk_row     <= '0;
+      walk_pending <= walk_pending || cold_reset;
+      init_done    <= 1'b0;
     end else if (!init_done) begin
-      walk_row  <= walk_row + 8'd1;
-      init_done <= walk_row == 8'd255;
+      walk_row     <= walk_row + 8'd1;
+      walk_pending <= walk_pending && walk_row != 8'd255;
+      init_done    <= !walk_pending || walk_row == 8'd255;
     end
   end
+
+  assign walking = !init_done && walk_pending;
 
   // pipeline stage registers
   logic        m2_lookup;
@@ -170,7 +181,7 @@ module metadata_lookup #(
   assign m3_hit_any  = |m3_hit;
   assign m3_way      = {m3_hit[3] || m3_hit[2], m3_hit[3] || m3_hit[1]};
   assign m3_complete = m3_lookup && m3_hit_any && !probe_wait && !probe_replay;
-  assign m3_merge    = m3_complete && m3_write;
+  assign m3_merge    = m3_complete && m3_write && !reset;
 
   assign combine_holds_m3 = combine_valid && combine_set == m3_set && combine_way == m3_way;
   assign combine_entry    = saturate(combine_word[4*m3_addr[10:7] +: 4]);
@@ -263,7 +274,7 @@ module metadata_lookup #(
   assign evict_write  = m3_merge && combine_dirty && !combine_holds_m3;
   assign forced_write = evict_write || (install_waiting && combine_dirty_in_set);
   assign slot1_go     = install_waiting && !combine_dirty_in_set && !forced_write;
-  assign slot2_go     = install_started && !m2_slot1 && !forced_write;
+  assign slot2_go     = install_started && !m2_slot1 && !forced_write && !reset;
   assign install_slot = slot1_go || slot2_go;
 
   assign replay_ready = replay_valid && lookup_credit && !(install_valid && replay_addr[18:11] == install_set);
@@ -272,7 +283,7 @@ module metadata_lookup #(
   assign replay_go  = init_done && !forced_write && !install_slot && replay_ready;
   assign head_go    = init_done && !forced_write && !install_slot && !replay_ready && head_ready;
   assign idle_write = init_done && !forced_write && !install_slot && !replay_ready && !head_ready && combine_dirty;
-  assign write_slot = forced_write || idle_write;
+  assign write_slot = (forced_write || idle_write) && !reset;
   assign lookup_go  = replay_go || head_go;
 
   assign replay_take  = replay_go;
@@ -291,13 +302,13 @@ module metadata_lookup #(
   assign m1_bursts = replay_go ? replay_bursts : head_bursts;
 
   // tag macro port
-  assign tag_enable  = !init_done || lookup_go || install_slot;
-  assign tag_write   = !init_done || slot2_go;
-  assign tag_address = !init_done ? walk_row : m1_addr[18:11];
+  assign tag_enable  = walking || lookup_go || install_slot;
+  assign tag_write   = walking || slot2_go;
+  assign tag_address = walking ? walk_row : m1_addr[18:11];
 
   always_comb begin
     tag_write_data = '0;
-    if (init_done) begin
+    if (!walking) begin
       for (int way = 0; way < 4; way++) begin
         tag_write_data[32*way + 31]  = new_tag_valid[way];
         tag_write_data[32*way +: 15] = new_tag[way];
@@ -343,21 +354,33 @@ module metadata_lookup #(
       m2_replay <= 1'b0;
       m2_index  <= '0;
       m2_write  <= 1'b0;
-      m2_addr   <= '0;
       m2_id     <= '0;
       m2_bursts <= '0;
       m2_slot1  <= 1'b0;
-      m2_slot2  <= 1'b0;
     end else begin
       m2_lookup <= lookup_go;
       m2_replay <= replay_go;
       m2_index  <= replay_index;
       m2_write  <= m1_write;
-      m2_addr   <= m1_addr;
       m2_id     <= m1_id;
       m2_bursts <= m1_bursts;
       m2_slot1  <= slot1_go;
-      m2_slot2  <= slot2_go;
+    end
+  end
+
+  // Slot 2 goes on to M3 through a core reset alone, so an install that wrote its macros just
+  // before the reset still writes its replacement row.
+  always_ff @(posedge clk) begin
+    if (cold_reset) begin
+      m2_addr  <= '0;
+      m2_slot2 <= 1'b0;
+      m3_addr  <= '0;
+      m3_slot2 <= 1'b0;
+    end else begin
+      m2_addr  <= m1_addr;
+      m2_slot2 <= slot2_go;
+      m3_addr  <= m2_addr;
+      m3_slot2 <= m2_slot2;
     end
   end
 
@@ -409,24 +432,20 @@ module metadata_lookup #(
       m3_replay <= 1'b0;
       m3_index  <= '0;
       m3_write  <= 1'b0;
-      m3_addr   <= '0;
       m3_id     <= '0;
       m3_bursts <= '0;
       m3_hit    <= '0;
       m3_entry  <= '0;
-      m3_slot2  <= 1'b0;
       m3_row    <= '0;
     end else begin
       m3_lookup <= m2_lookup;
       m3_replay <= m2_replay;
       m3_index  <= m2_index;
       m3_write  <= m2_write;
-      m3_addr   <= m2_addr;
       m3_id     <= m2_id;
       m3_bursts <= m2_bursts;
       m3_hit    <= m2_lookup ? way_hit : 4'b0;
       m3_entry  <= way_entry;
-      m3_slot2  <= m2_slot2;
       m3_row    <= row_read;
     end
   end
@@ -485,7 +504,7 @@ module metadata_lookup #(
   end
 
   assign victim_dirty   = way_valid[victim] && set_row[3 + victim];
-  assign writeback_load = m2_slot1 && victim_dirty;
+  assign writeback_load = m2_slot1 && victim_dirty && !reset;
   assign writeback_line = {way_tag[victim], m2_set};
   assign writeback_data = data_read_data[victim];
 
@@ -503,13 +522,13 @@ module metadata_lookup #(
 
   clock_gate install_gate (
     .clk         (clk),
-    .enable      (m2_slot1 || reset),
+    .enable      (m2_slot1 || cold_reset),
     .test_enable (test_enable),
     .gated_clk   (install_clock)
   );
 
   always_ff @(posedge install_clock) begin
-    if (reset) begin
+    if (cold_reset) begin
       victim_way    <= '0;
       install_row   <= '0;
       new_tag_valid <= '0;
@@ -528,7 +547,7 @@ module metadata_lookup #(
   logic combine_clock;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (cold_reset) begin
       combine_valid <= 1'b0;
       combine_dirty <= 1'b0;
     end else if (m3_merge) begin
@@ -543,13 +562,13 @@ module metadata_lookup #(
 
   clock_gate combine_gate (
     .clk         (clk),
-    .enable      (m3_merge || reset),
+    .enable      (m3_merge || cold_reset),
     .test_enable (test_enable),
     .gated_clk   (combine_clock)
   );
 
   always_ff @(posedge combine_clock) begin
-    if (reset) begin
+    if (cold_reset) begin
       combine_set  <= '0;
       combine_way  <= '0;
       combine_word <= '0;
@@ -562,8 +581,10 @@ module metadata_lookup #(
 
   // replacement row write at M3
   // An install marks its way when slot 2 reaches M3, which no lookup can occupy, so the rows need one write port.
+  // That write goes ahead in the first cycle of a core reset, because the install wrote its tag and data
+  // macros in the cycle before.
   always_comb begin
-    row_write = (m3_lookup && m3_hit_any) || m3_slot2;
+    row_write = (m3_lookup && m3_hit_any && !reset) || m3_slot2;
     if (m3_slot2) begin
       row_value    = install_row;
       row_value[0] = !victim_way[1];
@@ -582,7 +603,7 @@ module metadata_lookup #(
       if (m3_merge)
         row_value[3 + m3_way] = 1'b1;
     end
-    if (reset)
+    if (cold_reset)
       row_value = '0;
   end
 
@@ -592,7 +613,7 @@ module metadata_lookup #(
 
     clock_gate row_gate (
       .clk         (clk),
-      .enable      ((row_write && m3_set == 8'(set)) || reset),
+      .enable      ((row_write && m3_set == 8'(set)) || cold_reset),
       .test_enable (test_enable),
       .gated_clk   (row_clock)
     );

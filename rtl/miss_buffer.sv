@@ -2,10 +2,13 @@
 // states fill, join and replay, ordered by an age matrix. The fill port output register takes the
 // write-back register first and then the oldest fill entry not yet sent. A fill response waits in
 // one register until the install of its channel is done, and then every entry of its line replays.
+// A core reset alone keeps a write-back, in its register or in the output register, since it may
+// hold the only copy of a dirty word.
 
 module miss_buffer (
   input  logic                clk,
   input  logic                reset,
+  input  logic                cold_reset,
   input  logic                test_enable,
 
   // credits, per channel
@@ -246,7 +249,7 @@ module miss_buffer (
   logic        writeback_clock;
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (cold_reset)
       writeback_full <= 1'b0;
     else if (|writeback_load)
       writeback_full <= 1'b1;
@@ -256,13 +259,13 @@ module miss_buffer (
 
   clock_gate writeback_gate (
     .clk         (clk),
-    .enable      (|writeback_load || reset),
+    .enable      (|writeback_load || cold_reset),
     .test_enable (test_enable),
     .gated_clk   (writeback_clock)
   );
 
   always_ff @(posedge writeback_clock) begin
-    if (reset) begin
+    if (cold_reset) begin
       writeback_channel <= 1'b0;
       writeback_address <= '0;
       writeback_word    <= '0;
@@ -308,7 +311,7 @@ module miss_buffer (
   logic output_clock;
   logic fill_send;
 
-  assign output_free    = !fill_req_valid || fill_req_ready;
+  assign output_free    = (!fill_req_valid || fill_req_ready) && !reset;
   assign output_load    = output_free && (writeback_full || fill_any || fill_req_valid);
   assign writeback_take = output_free && writeback_full;
   assign fill_send      = output_free && !writeback_full && fill_any;
@@ -320,22 +323,23 @@ module miss_buffer (
     .gated_clk   (output_clock)
   );
 
+  // A core reset alone drops a fill read here and holds a write-back
   always_ff @(posedge output_clock) begin
-    if (reset || !(writeback_full || fill_any)) begin
+    if (cold_reset || (reset && !fill_req_write) || (!reset && !(writeback_full || fill_any))) begin
       fill_req_valid   <= 1'b0;
       fill_req_write   <= 1'b0;
       fill_req_channel <= 1'b0;
       fill_req_addr    <= '0;
       fill_req_tag     <= '0;
       fill_req_data    <= '0;
-    end else if (writeback_full) begin
+    end else if (!reset && writeback_full) begin
       fill_req_valid   <= 1'b1;
       fill_req_write   <= 1'b1;
       fill_req_channel <= writeback_channel;
       fill_req_addr    <= writeback_address;
       fill_req_tag     <= '0;
       fill_req_data    <= writeback_word;
-    end else begin
+    end else if (!reset) begin
       fill_req_valid   <= 1'b1;
       fill_req_write   <= 1'b0;
       fill_req_channel <= fill_channel;

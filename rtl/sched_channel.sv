@@ -7,6 +7,7 @@ module sched_channel #(
 ) (
   input  logic               clk,
   input  logic               reset,
+  input  logic               cold_reset,
   input  logic               test_enable,
   input  kauri_pkg::params_t params,
   input  logic               accept_enable,
@@ -125,6 +126,7 @@ module sched_channel #(
   ) lookup (
     .clk            (clk),
     .reset          (reset),
+    .cold_reset     (cold_reset),
     .test_enable    (test_enable),
     .head_valid     (head_valid),
     .head_write     (head_write),

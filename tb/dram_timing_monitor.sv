@@ -155,12 +155,13 @@ module dram_timing_monitor
       end
     end
 
-    // Banks left unknown by a reset are skipped here, because their timers
-    // start with the reset synchronizer a few cycles after this monitor's
+    // Banks left unknown by a reset are given 7 more cycles here, because
+    // their timers start when the core logic leaves reset, five edges after
+    // rst_n rises and so a few cycles after this monitor's
     if (in_refresh && !cmd_valid && !blocked_before) begin
       for (int bank = 0; bank < 16; bank++) begin
         if ((bank_state[bank] == BANK_OPEN && cycle >= precharge_allowed(bank))
-            || (bank_state[bank] == BANK_UNKNOWN && cycle >= precharge_allowed(bank) + 4)) begin
+            || (bank_state[bank] == BANK_UNKNOWN && cycle >= precharge_allowed(bank) + 7)) begin
           fail($sformatf("no refresh PRE although bank %0d is %s and its precharge timer is clear", bank,
                          bank_state[bank] == BANK_OPEN ? "open" : "unknown"));
         end

@@ -87,7 +87,9 @@ module kauri_sched_tb;
   logic [31:0] seed = 32'd1;
   longint      cycle = 0;
   params_t     params = PARAMS_RESET;
-  logic        model_reset = 1'b1;
+  logic        model_reset;
+  logic        cold_reset;
+  logic        port_reset;
   logic        started = 1'b0;
   logic        start;
   logic        armed = 1'b0;
@@ -172,6 +174,8 @@ module kauri_sched_tb;
   kauri_sched_model model (
     .clk              (clk),
     .reset            (model_reset),
+    .cold_reset       (cold_reset),
+    .port_reset       (port_reset),
     .start            (start),
     .params           (params),
     .l2_req0_valid    (req_valid[0]),
@@ -239,6 +243,7 @@ module kauri_sched_tb;
     request_scoreboard #(.CHANNEL(channel)) scoreboard (
       .clk              (clk),
       .rst_n            (rst_n),
+      .cold_reset       (cold_reset),
       .seed             (seed),
       .req_valid        (req_valid[channel]),
       .req_ready        (req_ready[channel]),
@@ -316,6 +321,7 @@ module kauri_sched_tb;
   port_rule_checker ports (
     .clk              (clk),
     .rst_n            (rst_n),
+    .cold_reset       (cold_reset),
     .pclk             (pclk),
     .presetn          (presetn),
     .params           (params),
@@ -368,14 +374,46 @@ module kauri_sched_tb;
     cycle <= cycle + 1;
   end
 
-  // The model only needs a reset that covers the design's own
+  // Copies of the design's reset synchronizers, and of the core logic's reset
+  // that follows them by two edges and is held for a third. The model takes
+  // the logic's reset, because a core reset alone keeps the cache and leaves
+  // no tag walk to hide the first cycles after it.
+  logic [1:0] core_reset_stage = 2'b00;
+  logic [1:0] apb_reset_stage = 2'b00;
+  logic [1:0] logic_reset_stage = 2'b11;
+  logic       logic_reset_held = 1'b1;
+  logic [1:0] cold_reset_stage = 2'b11;
+  logic       core_synchronized_n;
+  logic       apb_synchronized_n;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      model_reset <= 1'b1;
+      core_reset_stage <= 2'b00;
     end else begin
-      model_reset <= 1'b0;
+      core_reset_stage <= {core_reset_stage[0], 1'b1};
     end
   end
+
+  always @(posedge clk or negedge presetn) begin
+    if (!presetn) begin
+      apb_reset_stage <= 2'b00;
+    end else begin
+      apb_reset_stage <= {apb_reset_stage[0], 1'b1};
+    end
+  end
+
+  assign core_synchronized_n = test_mode ? rst_n : core_reset_stage[1];
+  assign apb_synchronized_n  = test_mode ? presetn : apb_reset_stage[1];
+
+  always @(posedge clk) begin
+    logic_reset_stage <= {logic_reset_stage[0], !core_synchronized_n};
+    logic_reset_held  <= logic_reset_stage[1];
+    cold_reset_stage  <= {cold_reset_stage[0], !core_synchronized_n && !apb_synchronized_n};
+  end
+
+  assign port_reset  = !core_synchronized_n;
+  assign model_reset = test_mode ? !rst_n : logic_reset_stage[1] || logic_reset_held;
+  assign cold_reset  = test_mode ? !rst_n && !presetn : model_reset && cold_reset_stage[1];
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -418,18 +456,23 @@ module kauri_sched_tb;
   always @(posedge clk) begin
     string report;
     logic  differ;
-    differ = 1'b0;
+    logic  fill_differ;
+    fill_differ = fill_req_valid !== model_fill_req_valid
+               || {fill_req_write, fill_req_channel, fill_req_addr, fill_req_tag, fill_req_data}
+                  !== {model_fill_req_write, model_fill_req_channel, model_fill_req_addr, model_fill_req_tag,
+                       model_fill_req_data};
+
+    // A write-back kept through a core reset leaves before ready rises, so
+    // the fill request port is compared from the release on
+    differ = armed && !model_reset && fill_differ;
     if (start) begin
-      differ = compared_ready(req_ready) !== model_req_ready
+      differ = fill_differ
+            || compared_ready(req_ready) !== model_req_ready
             || cpl_valid !== model_cpl_valid
             || cmd_valid !== model_cmd_valid
             || cmd_last !== model_cmd_last
             || refresh_ack !== model_refresh_ack
-            || fill_req_valid !== model_fill_req_valid
-            || fill_rsp_ready !== model_fill_rsp_ready
-            || {fill_req_write, fill_req_channel, fill_req_addr, fill_req_tag, fill_req_data}
-               !== {model_fill_req_write, model_fill_req_channel, model_fill_req_addr, model_fill_req_tag,
-                    model_fill_req_data};
+            || fill_rsp_ready !== model_fill_rsp_ready;
       for (int channel = 0; channel < 2; channel++) begin
         differ = differ
               || {cpl_id[channel], cpl_bursts[channel]} !== {model_cpl_id[channel], model_cpl_bursts[channel]}
@@ -440,7 +483,7 @@ module kauri_sched_tb;
     end
     if (differ) begin
       report = "";
-      for (int channel = 0; channel < 2; channel++) begin
+      for (int channel = 0; channel < 2 && start; channel++) begin
         report = {report,
           mismatch($sformatf("l2_req%0d_ready", channel), 64'(compared_ready(req_ready) >> channel & 2'b01),
                    64'(model_req_ready[channel])),
@@ -463,7 +506,7 @@ module kauri_sched_tb;
         mismatch("fill_req_addr", 64'(fill_req_addr), 64'(model_fill_req_addr)),
         mismatch("fill_req_tag", 64'(fill_req_tag), 64'(model_fill_req_tag)),
         mismatch("fill_req_data", fill_req_data, model_fill_req_data),
-        mismatch("fill_rsp_ready", 64'(fill_rsp_ready), 64'(model_fill_rsp_ready))};
+        start ? mismatch("fill_rsp_ready", 64'(fill_rsp_ready), 64'(model_fill_rsp_ready)) : ""};
       if (keep_going) begin
         mismatches++;
         $display("BENCH FAIL %s, cycle %0d, phase %s: design and model differ:%s", test_name, cycle, phase, report);
@@ -996,23 +1039,54 @@ module kauri_sched_tb;
     end
   endtask
 
-  task automatic apb_reset(int length);
-    @(posedge pclk);
-    #3.7;
-    presetn = 1'b0;
+  function automatic void register_defaults();
     control_register = 32'h0000_0003;
     timing0_register = 32'h021c_0c0c;
     timing1_register = 32'h1004_030c;
     timing2_register = 32'h0506_0201;
     age_register     = 32'h0000_0040;
+  endfunction
+
+  task automatic apb_reset(int length);
+    @(posedge pclk);
+    #3.7;
+    presetn = 1'b0;
+    register_defaults();
     repeat (length) @(posedge pclk);
     #2.1;
     presetn = 1'b1;
     schedule_bundle(2'b00);
   endtask
 
+  // Both resets together make a cold reset, which discards the metadata cache
+  task automatic both_resets(int length);
+    traffic_stop = 1'b1;
+    @(posedge clk);
+    #(clk_half * 0.6);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    register_defaults();
+    repeat (length) @(posedge clk);
+    #(clk_half * 1.3);
+    presetn = 1'b1;
+    rst_n = 1'b1;
+    schedule_bundle(2'b00);
+    traffic_stop = 1'b0;
+  endtask
+
+  // A core reset that falls in the current cycle, for resets timed against
+  // the model's pipeline
+  task automatic core_reset_now(int length);
+    rst_n = 1'b0;
+    repeat (length) @(posedge clk);
+    #(clk_half * 1.3);
+    rst_n = 1'b1;
+  endtask
+
+  // Power-up, a cold reset with both resets low for two clk edges at least
   initial begin
     #1.0;
+    repeat (2) @(posedge clk);
     repeat (3) @(posedge pclk);
     #2.5;
     presetn = 1'b1;
@@ -1833,6 +1907,7 @@ module kauri_sched_tb;
 
   task automatic test_resets();
     logic [31:0] value;
+    longint      released;
     spread_pools();
     begin_phase("metadata warm-up");
     warm_pools();
@@ -1856,11 +1931,18 @@ module kauri_sched_tb;
     random_traffic_both(200);
     drain();
 
-    begin_phase("core reset during the start-up walk");
-    core_reset(5);
+    // The tag walk starts again from row 0, so ready stays low for the whole
+    // walk after the second reset
+    begin_phase("core reset alone during the tag walk of a cold reset");
+    both_resets(5);
     repeat (60) @(posedge clk);
     core_reset(2);
+    released = cycle;
     access_after_reset();
+    if (cycle - released < 256) begin
+      fail($sformatf("ready rose %0d cycles after a core reset that cut a tag walk short, so the walk did not restart",
+                     cycle - released));
+    end
     random_traffic_both(100);
     drain();
 
@@ -1904,6 +1986,399 @@ module kauri_sched_tb;
     random_timing(1, 6);
     reset_in_traffic(300, 12);
     random_traffic_both(200);
+  endtask
+
+  // Completed writes through core resets
+  // The test keeps its own record: the count of the last completed write of
+  // every line that it wrote, and the RDs and completion of every read. A
+  // cleared write completes ahead of an older write of its line that is
+  // still queued, so the last write is the last one taken, not the last one
+  // to complete.
+  logic        keep_watch = 1'b0;
+  longint      keep_taken = 0;
+  logic [33:0] keep_write_line [2][logic [9:0]];
+  logic [2:0]  keep_write_count [2][logic [9:0]];
+  longint      keep_write_order [2][logic [9:0]];
+  logic [2:0]  kept_count [2][logic [33:0]];
+  longint      kept_order [2][logic [33:0]];
+  logic [33:0] keep_read_line [2][logic [9:0]];
+  int          keep_read_commands [2][logic [9:0]];
+  int          keep_read_count [2][logic [9:0]];
+  logic [1:0]  keep_read_history [2] = '{2'b00, 2'b00};
+  logic [33:0] keep_lines [2][$];
+  logic        keep_listed [2][logic [33:0]];
+  logic        keep_open [2][logic [33:0]];
+
+  always @(posedge clk) begin
+    logic [33:0] line;
+    for (int channel = 0; channel < 2; channel++) begin
+      if (!rst_n) begin
+        keep_read_history[channel] = 2'b00;
+      end else begin
+        if (keep_read_history[channel][1] && keep_read_line[channel].exists(cmd_id[channel])) begin
+          keep_read_commands[channel][cmd_id[channel]]++;
+        end
+        keep_read_history[channel] = {keep_read_history[channel][0],
+                                      cmd_valid[channel] && cmd_type[channel] == CMD_RD};
+        if (cpl_valid[channel] && keep_write_line[channel].exists(cpl_id[channel])) begin
+          line = keep_write_line[channel][cpl_id[channel]];
+          if (!kept_order[channel].exists(line)
+              || keep_write_order[channel][cpl_id[channel]] > kept_order[channel][line]) begin
+            kept_count[channel][line] = keep_write_count[channel][cpl_id[channel]];
+            kept_order[channel][line] = keep_write_order[channel][cpl_id[channel]];
+          end
+          keep_write_line[channel].delete(cpl_id[channel]);
+        end
+        if (cpl_valid[channel] && keep_read_line[channel].exists(cpl_id[channel])) begin
+          keep_read_count[channel][cpl_id[channel]] = cpl_bursts[channel];
+        end
+        if (keep_watch && req_valid[channel] && req_ready[channel]) begin
+          if (req_write[channel]) begin
+            keep_write_line[channel][req_id[channel]]  = req_addr[channel];
+            keep_write_count[channel][req_id[channel]] = req_bursts[channel];
+            keep_write_order[channel][req_id[channel]] = keep_taken++;
+          end else begin
+            keep_read_line[channel][req_id[channel]]     = req_addr[channel];
+            keep_read_commands[channel][req_id[channel]] = 0;
+            keep_read_count[channel][req_id[channel]]    = -1;
+          end
+        end
+      end
+    end
+  end
+
+  // Open writes of listed lines with a given count
+  function automatic int open_writes(logic [2:0] count);
+    int total;
+    total = 0;
+    for (int channel = 0; channel < 2; channel++) begin
+      foreach (keep_write_line[channel][id]) begin
+        total += int'(keep_listed[channel].exists(keep_write_line[channel][id])
+                      && keep_write_count[channel][id] == count);
+      end
+    end
+    return total;
+  endfunction
+
+  function automatic logic [2:0] memory_count(int channel, logic [33:0] line);
+    return entry_bursts(memory.word(1'(channel), line[33:11]), line[10:7]);
+  endfunction
+
+  // A count that differs from the memory's entry and from the line's last write
+  function automatic logic [2:0] fresh_count(int channel, logic [33:0] line);
+    logic [2:0] count;
+    logic [2:0] last;
+    last = kept_count[channel].exists(line) ? kept_count[channel][line] : memory_count(channel, line);
+    do begin
+      count = 3'(draw() % 5);
+    end while (count == last || count == memory_count(channel, line));
+    return count;
+  endfunction
+
+  task automatic keep_write(int channel, logic [33:0] line, logic [2:0] count);
+    if (!keep_listed[channel].exists(line)) begin
+      keep_listed[channel][line] = 1'b1;
+      keep_lines[channel].push_back(line);
+    end
+    send(channel, write_of(line, count));
+  endtask
+
+  // A line of the page whose memory entry lies in a range, or -1
+  function automatic int memory_column(int channel, logic [22:0] page, int low, int high);
+    for (int column = 0; column < 16; column++) begin
+      if (!keep_listed[channel].exists(line_address(page, 4'(column)))
+          && int'(memory_count(channel, line_address(page, 4'(column)))) >= low
+          && int'(memory_count(channel, line_address(page, 4'(column)))) <= high) begin
+        return column;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Writes still open when rst_n falls are lost, and their lines leave the
+  // test's own check, because such a write may or may not have merged
+  function automatic void forget_open_writes(string when);
+    int count;
+    count = 0;
+    for (int channel = 0; channel < 2; channel++) begin
+      foreach (keep_write_line[channel][id]) begin
+        if (keep_listed[channel].exists(keep_write_line[channel][id])) begin
+          keep_open[channel][keep_write_line[channel][id]] = 1'b1;
+          count++;
+        end
+      end
+      keep_write_line[channel].delete();
+    end
+    $display("cycle %0d: %s, %0d writes of listed lines lost in flight", cycle, when, count);
+  endfunction
+
+  task automatic ready_after_core_reset(longint released);
+    wait_started();
+    $display("cycle %0d: ready %0d cycles after the core reset ended", cycle, cycle - released);
+    if (cycle - released >= 64) begin
+      fail($sformatf("ready rose %0d cycles after a core reset alone ended, which leaves no tag walk",
+                     cycle - released));
+    end
+  endtask
+
+  // Reads of every listed line. After a core reset alone each must give the
+  // count of the line's last completed write, in as many RDs, and after a
+  // cold reset the memory's count.
+  task automatic read_kept_lines(string when, logic from_memory);
+    logic [33:0] line;
+    logic [2:0]  expected;
+    int          checked;
+    int          differ;
+    begin_phase($sformatf("reads of every written line %s", when));
+    for (int channel = 0; channel < 2; channel++) begin
+      keep_read_line[channel].delete();
+      foreach (keep_lines[channel][index]) begin
+        send(channel, read_of(keep_lines[channel][index]));
+      end
+    end
+    drain();
+
+    checked = 0;
+    differ = 0;
+    for (int channel = 0; channel < 2; channel++) begin
+      foreach (keep_read_line[channel][id]) begin
+        line = keep_read_line[channel][id];
+        if (keep_open[channel].exists(line) && !from_memory) begin
+          continue;
+        end
+        if (from_memory) begin
+          expected = memory_count(channel, line);
+          differ += int'(expected != kept_count[channel][line]);
+        end else begin
+          expected = kept_count[channel][line];
+        end
+        if (keep_read_count[channel][id] != int'(expected) || keep_read_commands[channel][id] != int'(expected)) begin
+          fail({$sformatf("channel %0d read of line %h %s completed with %0d bursts after %0d RDs,", channel, line,
+                          when, keep_read_count[channel][id], keep_read_commands[channel][id]),
+                $sformatf(" but %s holds %0d", from_memory ? "the memory" : "its last completed write", expected)});
+        end
+        checked++;
+      end
+    end
+    $display("cycle %0d: %0d reads checked %s", cycle, checked, when);
+    if (from_memory) begin
+      $display("cycle %0d: %0d of them differ from the line's last completed write", cycle, differ);
+      if (differ == 0) begin
+        fail("every line read its last completed write after the cold reset, so the cache was not discarded");
+      end
+    end
+  endtask
+
+  // Pages of one set, for evictions
+  function automatic logic [22:0] set_page(logic [3:0] row_low, int tag);
+    return make_page(5'd0, {6'(4 + tag), 4'd0, row_low}, 2'd1, 2'd3);
+  endfunction
+
+  // Four dirty lines fill one set of each channel. Two more pages of the set
+  // are read with the fill port held, so that their installs leave
+  // write-backs in the block: in the fill port register and the write-back
+  // register, or behind a fill read that holds the port register. Meanwhile
+  // the PHY is blocked, a cleared write of a listed line completes, and
+  // other requests stay in flight.
+  task automatic evictions_in_flight(logic [3:0] row_low, logic fill_first);
+    logic [33:0] line;
+    logic [33:0] scratch [2];
+    int unsigned fills;
+    int unsigned write_backs;
+    int          waited;
+    int          length;
+    longint      released;
+    string       where;
+    where = fill_first ? "behind a fill read" : "in the port register";
+    begin_phase($sformatf("dirty lines of set %h, then evictions with write-backs held %s", {row_low, 4'hd}, where));
+    for (int channel = 0; channel < 2; channel++) begin
+      for (int tag = 0; tag < 4; tag++) begin
+        line = line_address(set_page(row_low, tag), 4'(draw()));
+        keep_write(channel, line, fresh_count(channel, line));
+      end
+      foreach (keep_lines[channel][index]) begin
+        line = keep_lines[channel][index];
+        if (index % 4 == 1) begin
+          keep_write(channel, line, fresh_count(channel, line));
+        end
+      end
+    end
+    drain();
+
+    memory.latency = 40;
+    set_blocked(BLOCKED_HIGH);
+    fills = memory.fills;
+    for (int channel = 0; channel < 2; channel++) begin
+      for (int tag = 4; tag < 6; tag++) begin
+        send(channel, read_of(line_address(set_page(row_low, tag), 4'(draw()))));
+      end
+    end
+    waited = 0;
+    while (memory.fills < fills + 4) begin
+      @(posedge clk);
+      if (++waited > 400) begin
+        fail("the fills of the evicting reads were not sent");
+      end
+    end
+    memory.ready_low = 1'b1;
+    if (fill_first) begin
+      send(0, read_of(line_address(set_page(4'd5, 0), 4'(draw()))));
+    end
+
+    for (int channel = 0; channel < 2; channel++) begin
+      send(channel, read_of(keep_lines[channel][0]));
+      line = keep_lines[channel][2];
+      if (kept_count[channel][line] != 0) begin
+        keep_write(channel, line, 3'd0);
+      end
+      scratch[channel] = {keep_lines[channel][1][33:11], keep_lines[channel][1][10:7] + 4'd8, 7'd0};
+      if (!keep_listed[channel].exists(scratch[channel])) begin
+        send(channel, write_of(scratch[channel], 3'(1 + draw() % 4)));
+      end
+    end
+
+    waited = 0;
+    while (!(fill_req_valid && fill_req_write != fill_first && model.writeback.valid && open_writes(3'd0) == 0)) begin
+      @(posedge clk);
+      if (++waited > 2000) begin
+        fail({$sformatf("the evictions left no write-back waiting in the block (fill_req_valid %b, write %b,",
+                        fill_req_valid, fill_req_write),
+              $sformatf(" model write-back register %b, %0d cleared writes open)", model.writeback.valid,
+                        open_writes(3'd0))});
+      end
+    end
+    send(1, read_of(line_address(set_page(4'd5, 1), 4'(draw()))));
+    repeat (int'(draw() % 8)) @(posedge clk);
+
+    begin_phase("core reset alone with write-backs waiting and requests in flight");
+    write_backs = memory.write_backs;
+    length = 1 + int'(draw() % 10);
+    fork
+      core_reset(length);
+      begin
+        wait (!rst_n);
+        memory.ready_low = 1'b0;
+        memory.latency = 8;
+        set_blocked(BLOCKED_LOW);
+      end
+    join
+    forget_open_writes($sformatf("core reset of %0d cycles", length));
+    released = cycle;
+    ready_after_core_reset(released);
+    drain();
+    $display("cycle %0d: %0d write-backs after the core reset", cycle, memory.write_backs - write_backs);
+    if (memory.write_backs < write_backs + (fill_first ? 1 : 2)) begin
+      fail($sformatf("%0d write-backs after the core reset, the block held %0d", memory.write_backs - write_backs,
+                     fill_first ? 1 : 2));
+    end
+
+    // The scoreboard alone knows what a lost write may have left
+    send_both(read_of(scratch[0]), read_of(scratch[1]));
+    drain();
+  endtask
+
+  task automatic test_reset_keeps_writes();
+    logic [22:0] page;
+    logic [33:0] line;
+    int          column;
+    int          pages;
+    int          length;
+    longint      released;
+    int          waited;
+    keep_watch = 1'b1;
+    memory.latency = 8;
+
+    // Per channel, pages with a line whose memory entry is 0. That line gets
+    // a stored write, another a cleared one, and two more a count of their own.
+    begin_phase("writes that differ from the memory's entries, completed");
+    for (int channel = 0; channel < 2; channel++) begin
+      pages = 0;
+      for (int candidate = 0; candidate < 16 && pages < 3; candidate++) begin
+        page = make_page(5'd0, 14'h300 + 14'(candidate), 2'(candidate), 2'(channel));
+        if (memory_column(channel, page, 0, 0) < 0 || memory_column(channel, page, 1, 4) < 0) begin
+          continue;
+        end
+        column = memory_column(channel, page, 0, 0);
+        keep_write(channel, line_address(page, 4'(column)), 3'(1 + draw() % 4));
+        column = memory_column(channel, page, 1, 4);
+        keep_write(channel, line_address(page, 4'(column)), 3'd0);
+        for (int more = 0; more < 2; more++) begin
+          column = memory_column(channel, page, 0, 4);
+          line = line_address(page, 4'(column));
+          keep_write(channel, line, fresh_count(channel, line));
+        end
+        pages++;
+      end
+      if (pages < 3) begin
+        fail($sformatf("channel %0d: too few pages with a cleared memory entry", channel));
+      end
+    end
+    drain();
+
+    // A second write of some lines, so the last one must win
+    for (int channel = 0; channel < 2; channel++) begin
+      for (int index = 0; index < keep_lines[channel].size(); index += 3) begin
+        line = keep_lines[channel][index];
+        keep_write(channel, line, fresh_count(channel, line));
+      end
+    end
+    drain();
+
+    begin_phase("core reset alone with no traffic");
+    repeat (100) @(posedge clk);
+    length = 1 + int'(draw() % 10);
+    core_reset(length);
+    forget_open_writes($sformatf("core reset of %0d cycles", length));
+    released = cycle;
+    ready_after_core_reset(released);
+    read_kept_lines("after a core reset alone with no traffic", 1'b0);
+
+    evictions_in_flight(4'd9, 1'b0);
+    read_kept_lines("after a core reset alone with write-backs waiting", 1'b0);
+    evictions_in_flight(4'd8, 1'b1);
+    read_kept_lines("after a core reset alone in traffic", 1'b0);
+
+    // The install's replacement-row update follows its macro writes, and a
+    // reset may fall between them. New pages of the set then show the
+    // victims that the rows choose, and whether the installed way is clean.
+    for (int offset = 0; offset < 3; offset++) begin
+      for (int channel = 0; channel < 2; channel++) begin
+        begin_phase($sformatf("core reset %0d cycles after an install of channel %0d", offset, channel));
+        for (int tag = 0; tag < 4; tag++) begin
+          line = line_address(set_page(4'(10 + offset), tag), 4'(draw()));
+          keep_write(channel, line, fresh_count(channel, line));
+        end
+        drain();
+        send(channel, read_of(line_address(set_page(4'(10 + offset), 4), 4'(draw()))));
+        waited = 0;
+        do begin
+          @(negedge clk);
+          if (++waited > 400) begin
+            fail("no install began");
+          end
+        end while (!(model.install.valid && model.install.channel == 1'(channel) && model.install.phase == 2'd2));
+        while (model.install.valid) begin
+          @(negedge clk);
+        end
+        repeat (offset) @(negedge clk);
+        core_reset_now(1 + int'(draw() % 4));
+        forget_open_writes("core reset after an install");
+        released = cycle;
+        ready_after_core_reset(released);
+        for (int tag = 5; tag < 8; tag++) begin
+          send(channel, read_of(line_address(set_page(4'(10 + offset), tag), 4'(draw()))));
+        end
+        drain();
+      end
+    end
+    read_kept_lines("after the resets that followed installs", 1'b0);
+
+    begin_phase("cold reset");
+    both_resets(2 + int'(draw() % 8));
+    forget_open_writes("cold reset");
+    wait_started();
+    read_kept_lines("after a cold reset", 1'b1);
+    keep_watch = 1'b0;
   endtask
 
   // Acceptance rate over a steady stretch of a write stream
@@ -2637,6 +3112,7 @@ module kauri_sched_tb;
         "blocked":       test_blocked();
         "fill_order":    test_fill_order();
         "resets":        test_resets();
+        "reset_keeps_writes": test_reset_keeps_writes();
         "write_rate":    test_write_rate();
         "age_limit":     test_age_limit();
         "replay_order":  test_replay_order();

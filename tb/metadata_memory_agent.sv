@@ -89,6 +89,14 @@ module metadata_memory_agent
     cycle <= cycle + 1;
     request_taken  = fill_req_valid && fill_req_ready;
     response_taken = fill_rsp_valid && fill_rsp_ready;
+
+    // The block's fill request port drops a few cycles after rst_n, so a
+    // write-back can still be taken in reset, and it must not be lost
+    if (!rst_n && request_taken && fill_req_write) begin
+      written[{fill_req_channel, fill_req_addr}] = fill_req_data;
+      write_backs++;
+    end
+
     if (!rst_n) begin
       responses.delete();
       tags_open = 8'd0;

@@ -5,6 +5,7 @@ module port_rule_checker
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        cold_reset,
   input  logic        pclk,
   input  logic        presetn,
   input  params_t     params,
@@ -42,11 +43,14 @@ module port_rule_checker
   input  logic        pslverr
 );
 
-  // Ready must rise this many cycles after the core reset ends
-  localparam int READY_LIMIT = 300;
+  // Ready must rise this many cycles after the later release of the two
+  // resets. Only a cold reset walks the tag rows.
+  localparam int READY_LIMIT = 64;
+  localparam int COLD_READY_LIMIT = 300;
 
   longint cycle = 0;
   longint core_release = -1;
+  logic   cold = 1'b0;
   logic   [1:0] ready_seen = 2'b00;
   logic   [1:0] command_history [2];
   logic   [1:0] blocked_before = 2'b00;
@@ -58,15 +62,17 @@ module port_rule_checker
     $finish;
   endtask
 
-  // Every handshake output of the core domain, as a word of flags
-  function automatic logic [6:0] core_handshakes();
-    return {req_ready, cpl_valid, fill_req_valid, fill_rsp_ready, |cmd_valid};
+  // Every handshake output of the core domain, as a word of flags. The fill
+  // request port follows the core logic's reset, which comes a few edges
+  // after the synchronizer's, so it is checked apart.
+  function automatic logic [5:0] core_handshakes();
+    return {req_ready, cpl_valid, fill_rsp_ready, |cmd_valid};
   endfunction
 
   task automatic check_core_quiet(string when);
-    if (core_handshakes() !== 7'd0) begin
-      fail($sformatf("%s: l2 ready %b, l2_cpl valid %b, fill_req_valid %b, fill_rsp_ready %b, cmd_valid %b",
-                     when, req_ready, cpl_valid, fill_req_valid, fill_rsp_ready, cmd_valid));
+    if (core_handshakes() !== 6'd0) begin
+      fail($sformatf("%s: l2 ready %b, l2_cpl valid %b, fill_rsp_ready %b, cmd_valid %b",
+                     when, req_ready, cpl_valid, fill_rsp_ready, cmd_valid));
     end
   endtask
 
@@ -100,13 +106,18 @@ module port_rule_checker
       if (core_edges_in_reset > 3 && refresh_ack !== 2'b00) begin
         fail($sformatf("refresh_ack %b while rst_n has been low for %0d edges", refresh_ack, core_edges_in_reset));
       end
+      if (cycle > 4 && core_edges_in_reset > 3 && fill_req_valid !== 1'b0) begin
+        fail($sformatf("fill_req_valid is high while rst_n has been low for %0d edges", core_edges_in_reset));
+      end
       core_release = -1;
+      cold = cold || cold_reset;
       ready_seen = 2'b00;
       command_history[0] = 2'b00;
       command_history[1] = 2'b00;
       blocked_before = 2'b00;
     end else begin
-      if (core_release < 0) begin
+      cold = cold || cold_reset;
+      if (core_release < 0 && presetn) begin
         core_release = cycle;
       end
       core_edges_in_reset = 0;
@@ -124,9 +135,13 @@ module port_rule_checker
         if (req_ready[channel] === 1'b1) begin
           ready_seen[channel] = 1'b1;
         end
-        if (!ready_seen[channel] && params.enable[channel] && !enable_settling[channel]
-            && cycle - core_release >= READY_LIMIT) begin
-          fail($sformatf("l2_req%0d_ready has not risen %0d cycles after rst_n rose", channel, READY_LIMIT));
+        if (!ready_seen[channel] && params.enable[channel] && !enable_settling[channel] && core_release >= 0
+            && cycle - core_release >= (cold ? COLD_READY_LIMIT : READY_LIMIT)) begin
+          fail($sformatf("l2_req%0d_ready has not risen %0d cycles after the %s reset ended", channel,
+                         cold ? COLD_READY_LIMIT : READY_LIMIT, cold ? "cold" : "core"));
+        end
+        if (ready_seen != 2'b00) begin
+          cold = 1'b0;
         end
         if (!params.enable[channel] && !enable_settling[channel] && req_ready[channel] !== 1'b0) begin
           fail($sformatf("l2_req%0d_ready is high while channel %0d is disabled", channel, channel));
