@@ -2277,6 +2277,113 @@ module kauri_sched_tb;
     drain();
   endtask
 
+  // Fill reads taken while listed
+  logic        listing_fills = 1'b0;
+  logic [23:0] listed_fills [$];
+
+  always @(posedge clk) begin
+    if (listing_fills && fill_req_valid && fill_req_ready && !fill_req_write) begin
+      listed_fills.push_back({fill_req_channel, fill_req_addr});
+    end
+  end
+
+  // Four dirty lines fill a set, and a read of a fifth page evicts one of
+  // them. rst_n falls one to three cycles after the fill response is taken.
+  // Slot 1 follows the handshake at once and slot 2 comes two cycles after
+  // slot 1, so the logic's reset begins in the cycle of slot 2 or in one of
+  // the two after it. An install that meets the reset in slot 2 is dropped,
+  // so its line misses and the victim hits. A later one completes, so the
+  // victim misses. rst_n cannot fall in the handshake cycle itself, because
+  // it drops fill_rsp_ready at once and the response would not be taken.
+  task automatic install_meets_reset(int channel, int delay);
+    logic [33:0] lines [4];
+    logic [33:0] line_new;
+    logic [33:0] line;
+    logic [2:0]  expected;
+    longint      handshake;
+    longint      reset_from;
+    longint      released;
+    int          waited;
+    logic        victim_missed;
+
+    begin_phase($sformatf("core reset from %0d cycles after slot 2 of an install of channel %0d", delay - 1,
+                          channel));
+    foreach (lines[tag]) begin
+      lines[tag] = line_address(set_page(4'(delay), tag), 4'(draw()));
+      keep_write(channel, lines[tag], fresh_count(channel, lines[tag]));
+    end
+    drain();
+
+    // rst_n against the fill response handshake
+    line_new = line_address(set_page(4'(delay), 4), 4'(draw()));
+    send(channel, read_of(line_new));
+    waited = 0;
+    do begin
+      @(negedge clk);
+      if (++waited > 400) begin
+        fail("the fill of the evicting read was not answered");
+      end
+    end while (!(fill_rsp_valid && fill_rsp_ready));
+    handshake = cycle;
+    repeat (delay) @(negedge clk);
+
+    reset_from = -1;
+    fork
+      core_reset_now(2 + int'(draw() % 3));
+      while (reset_from < 0) begin
+        @(negedge clk);
+        if (cycle == handshake + 2 && !(model.install.valid && model.install.channel == 1'(channel)
+                                        && model.install.phase == 2'd1)) begin
+          fail($sformatf("slot 1 of the install was not in cycle %0d", handshake + 1));
+        end
+        if (model_reset) begin
+          reset_from = cycle;
+        end
+      end
+    join
+    forget_open_writes("core reset against an install");
+    $display("cycle %0d: logic reset from cycle %0d, slot 2 in cycle %0d", cycle, reset_from, handshake + 3);
+    if (reset_from != handshake + 2 + delay) begin
+      fail($sformatf("the logic's reset began in cycle %0d, not %0d", reset_from, handshake + 2 + delay));
+    end
+    released = cycle;
+    ready_after_core_reset(released);
+
+    // The set and the new page, with the fill reads they cause
+    keep_read_line[channel].delete();
+    listed_fills.delete();
+    listing_fills = 1'b1;
+    foreach (lines[tag]) begin
+      send(channel, read_of(lines[tag]));
+    end
+    send(channel, read_of(line_new));
+    drain();
+    listing_fills = 1'b0;
+
+    foreach (keep_read_line[channel][id]) begin
+      line = keep_read_line[channel][id];
+      expected = (line == line_new) ? memory_count(channel, line) : kept_count[channel][line];
+      if (keep_read_count[channel][id] != int'(expected) || keep_read_commands[channel][id] != int'(expected)) begin
+        fail($sformatf("read of line %h completed with %0d bursts after %0d RDs, %0d expected", line,
+                       keep_read_count[channel][id], keep_read_commands[channel][id], expected));
+      end
+    end
+
+    victim_missed = 1'b0;
+    foreach (lines[tag]) begin
+      victim_missed |= listed_fills.size() == 1 && listed_fills[0] == {1'(channel), lines[tag][33:11]};
+    end
+    if (delay == 1 && (listed_fills.size() != 1 || listed_fills[0] != {1'(channel), line_new[33:11]})) begin
+      fail($sformatf("%0d fill reads after an install dropped by the reset, the first for %h, one for %h expected",
+                     listed_fills.size(), listed_fills.size() > 0 ? listed_fills[0] : 24'd0,
+                     {1'(channel), line_new[33:11]}));
+    end
+    if (delay > 1 && !victim_missed) begin
+      fail($sformatf("%0d fill reads after an install completed through the reset, one for its victim expected",
+                     listed_fills.size()));
+    end
+  endtask
+
   task automatic test_reset_keeps_writes();
     logic [22:0] page;
     logic [33:0] line;
@@ -2369,6 +2476,11 @@ module kauri_sched_tb;
           send(channel, read_of(line_address(set_page(4'(10 + offset), tag), 4'(draw()))));
         end
         drain();
+      end
+    end
+    for (int delay = 1; delay < 4; delay++) begin
+      for (int channel = 0; channel < 2; channel++) begin
+        install_meets_reset(channel, delay);
       end
     end
     read_kept_lines("after the resets that followed installs", 1'b0);
