@@ -572,7 +572,10 @@ foreach net $held_nets {
 
 # Repair buffers a long patch net from its driver's end, which can lie
 # outside the region (wire3331 on the unfixed final route, runs/15). Such a
-# buffer is moved to the region's nearest edge before legalization.
+# buffer is moved 2 um inside the region's nearest edge before legalization,
+# since the legalizer took one placed on the edge itself back out of the
+# region (wire4165, runs/20).
+set inset [expr {2 * [$block getDbUnitsPerMicron]}]
 foreach inst [$block getInsts] {
     if {[dict exists $is_base $inst]} {
         continue
@@ -581,6 +584,10 @@ foreach inst [$block getInsts] {
     lassign [$inst getLocation] x y
     set x [expr {min(max($x, $region_x0), $region_x1 - [$box getDX])}]
     set y [expr {min(max($y, $region_y0), $region_y1 - [$box getDY])}]
+    if {[list $x $y] ne [$inst getLocation]} {
+        set x [expr {min(max($x, $region_x0 + $inset), $region_x1 - [$box getDX] - $inset)}]
+        set y [expr {min(max($y, $region_y0 + $inset), $region_y1 - [$box getDY] - $inset)}]
+    }
     if {[list $x $y] ne [$inst getLocation]} {
         puts "eco: [$inst getName] moved into the placement region"
         $inst setLocation $x $y

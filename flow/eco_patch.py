@@ -1132,6 +1132,14 @@ class Patch:
             else:
                 self.nets[net] = target
             return self.nets[net]
+        # An input port is the same net in both, even where it is held
+        # constant and so has no signature to match by.
+        if driver is None and net in eco.inputs:
+            port = eco.inputs[net]
+            for base_net, base_port in base.inputs.items():
+                if base_port == port:
+                    self.nets[net] = ("base", base_net)
+                    return self.nets[net]
         if driver is None:
             sys.exit(f"eco_patch: ECO net {net} has no driver and no equal in the base")
         instance = driver[0]
