@@ -54,6 +54,14 @@ at SS with the 5% derates and 40 ps of setup uncertainty.
      - -39.4 (the resizer's estimate; -67.3 before)
      - endpoint ``channel1.entry_access_ready[0]``
 
+   * - Core reset that keeps the metadata cache (no change in the loop's
+       RTL), laid out again from synthesis
+     - ``make finish`` and the whole sign-off, commit 260b966, runs/20
+     - +55.6 at placement, +10.8 after the tree, -24.6 at the global route,
+       -64.4 at sign-off
+     - ``channel0.queue.entry_bank[1]`` to
+       ``channel0.entry_access_ready[16]``
+
 The back-end rows come from the unit's own synthesis and placement harness,
 which is not part of the repository, with SLVT logic and LVT flops. The
 whole-design rows come from the project's flow, which synthesises in LVT and

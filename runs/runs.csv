@@ -63,3 +63,7 @@ reroute_19_restart,19_route_repair.rst,f7b6acb with flow/route_repair.tcl (stopp
 skew_trial_19,19_route_repair.rst,f7b6acb (scratch session; not kept),24,field gates and their branches to SLVT with the tree buffers above them (flavour only),72033,,-0.0591,-4.223,,-0.0008,,,,,
 reroute_19_continue,19_route_repair.rst,6c75938,24,held-wire route of the repair's nets continuing from the last round with the nets within 0.5 um of its markers released (91 violations after round 1 of 8 iterations; 130 after round 2; stopped),72033,,,,,,,130 router violations,,,
 reroute_19_margin02,19_route_repair.rst,8eb9639 (scratch round; not kept),24,held-wire round from round 1 of the continued route with the nets within 0.2 um of its 91 markers released (1083 nets; 253 violations after six iterations; stopped),72033,,,,,,,253 router violations,,,
+groute_20,20_core_reset_rebuild.rst,260b966 (core reset keeps the metadata cache; rebuilt from synthesis),24,global route,71507,63044,-0.0450,-4.3709,-0.0246,0.0050,0,not routed,,,
+droute_20,20_core_reset_rebuild.rst,260b966,24,detailed route (unbounded; converged after iteration 5; 4202 s and 36.9 GB on 12 threads),71507,63044,-0.0643,-14.0573,,-0.0001,0,39926 / 8359 / 6795 / 328 / 4 / 0 router violations,,,
+fix_20,20_core_reset_rebuild.rst,260b966,24,post-route fixes by threshold-voltage swap (782 setup / 30 slew / 2 hold swaps),71507,63044,-0.0644,-9.4229,,0.0007,,0 router violations,,,0.225
+signoff_20,20_core_reset_rebuild.rst,260b966 (build of 260b966),24,whole sign-off run of the base (SIGNOFF FAIL: slack and electrical failed on new shift-mode presetn paths and one capacitance pin; drc open; 25 passed),71486,,-0.0644,-9.598,-0.0644,+0.00065,0,6 DRC markers in the kit's macro abstracts; routing and LVS clean,37844,,
