@@ -86,7 +86,9 @@ minutes::
     fail pending/output_setup/func/SS: nothing fails under the pending row ...: remove the row
     fail rule/M4.S.2: 6
 
-Hold is met at every corner in both modes (+0.65 ps the least), and the PHY
+With the new rows in ``signoff/pending``, ``signoff run --only
+slack,electrical,drc`` on the same build read all three checks open and
+nothing failed. Hold is met at every corner in both modes (+0.65 ps the least), and the PHY
 output that missed by 7.4 ps now meets, so its pending row is removed. LVS,
 routing, equivalence, crossings, IR drop and power (63.9 mW) pass. The loop's
 setup miss is 2.9 ps smaller than in runs/17 but spread over 190 more
@@ -128,3 +130,56 @@ legalizer took it back out. ``flow/eco.tcl`` now moves such a buffer 2 um
 inside the edge. The patch then closed in round 2, all 97 endpoints proved
 by ABC: 120 cells with one register, 1 removed, and the repair's two buffers
 (``make eco-budget``: 122 of 400).
+
+The ECO route held every base wire in its first round (885 / 228 / 196 / 69
+violations after its iterations) and released the nets of the last markers
+in its second, which ended with none (702.6 s for the route, 777.8 s for the
+stage). The finish, GDS and views followed.
+
+``signoff run signoff/kauri_sched_eco.toml -j 8 --record``, 36 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - runs/18 (earlier RTL)
+     - This run
+   * - ``func`` setup at SS
+     - -341.7 ps, 356 endpoints
+     - -408.6 ps, 707 endpoints, TNS -35.0 ns
+   * - PHY output
+     - ``phy1_cmd_valid`` -22.0 ps
+     - ``phy1_cmd_addr[0]`` -62.3 ps, 56 endpoints
+   * - hold at FF
+     - -0.075 ps on one scan path
+     - met in both modes
+   * - pins over slew at SS
+     - 61
+     - 47
+   * - LVS and routing check
+     - pass
+     - 2 LVS shorts; 3 shorts and 4 end-of-line markers in the routing check
+   * - ``frozen``
+     - passes
+     - fails on its list of removed cells; passes with the list mended
+
+The shorts are between M2 wires of the ECO route, ``_17903_`` against
+``net1568`` and ``_00319_`` against ``_01787_`` and ``eco_net_194_Y``: in
+the ECO final DEF their segments overlap on the tracks at y = 45.40 and
+45.48 um between x = 114.1 and 117.3 um, beside the register that the
+patch added at the centre line, where the routing check also marks four M2
+end-of-line rules between ``_21453_`` and that register. The router reported no violation at the end of its second round, and
+the base's LVS passes, so the overlap comes from the held-wire route; which
+of these nets were held and which released was not traced in this run. A
+further round with these nets released is the next step.
+
+``frozen`` failed because ``signoff/kauri_sched_eco.toml`` still listed the
+nine cells that the patch of runs/18 removed; this patch removes
+``_78698_``. With the list naming that cell, ``signoff run --only frozen``
+passes (7 of 7). ``make eco-budget`` passed (122 of 400) and ``make
+eco-scan-sim`` passed through all 16 chains with the new register. The
+capacitance pin, the shift-mode ``presetn`` paths and the 6 ``M4.S.2``
+markers are the base's.
+
+Not done in this run: a ``make signoff`` in one command, and a second run
+of the tree with the shift constraints mended.

@@ -67,3 +67,4 @@ groute_20,20_core_reset_rebuild.rst,260b966 (core reset keeps the metadata cache
 droute_20,20_core_reset_rebuild.rst,260b966,24,detailed route (unbounded; converged after iteration 5; 4202 s and 36.9 GB on 12 threads),71507,63044,-0.0643,-14.0573,,-0.0001,0,39926 / 8359 / 6795 / 328 / 4 / 0 router violations,,,
 fix_20,20_core_reset_rebuild.rst,260b966,24,post-route fixes by threshold-voltage swap (782 setup / 30 slew / 2 hold swaps),71507,63044,-0.0644,-9.4229,,0.0007,,0 router violations,,,0.225
 signoff_20,20_core_reset_rebuild.rst,260b966 (build of 260b966),24,whole sign-off run of the base (SIGNOFF FAIL: slack and electrical failed on new shift-mode presetn paths and one capacitance pin; drc open; 25 passed),71486,,-0.0644,-9.598,-0.0644,+0.00065,0,6 DRC markers in the kit's macro abstracts; routing and LVS clean,37844,,
+signoff_eco_20,20_core_reset_rebuild.rst,57e9db1 (ECO layout on the base of 260b966's build; ECO flow of 988edff),24,whole sign-off run of the ECO revision (SIGNOFF FAIL: frozen on its list of removed cells; routing and LVS on M2 shorts at the new register; slack and electrical; drc open; 23 passed),,,-0.4086,-35.03,-0.4086,met,0,6 DRC markers in the kit's macro abstracts; 3 shorts and 4 end-of-line markers in the routing check; 2 LVS shorts,,,

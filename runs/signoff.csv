@@ -27,20 +27,20 @@ kauri_sched_eco,bench_hit_latency_cycles,5
 kauri_sched_eco,bench_overdue_row_miss_beyond_limit_20,2
 kauri_sched_eco,bench_overdue_row_miss_beyond_limit_64,2
 kauri_sched_eco,bench_overdue_write_beyond_limit_64,7
-kauri_sched_eco,bench_refresh_ack_wait_max,92
+kauri_sched_eco,bench_refresh_ack_wait_max,95
 kauri_sched_eco,bench_write_rate_alternating_permille,500
 kauri_sched_eco,bench_write_rate_page_permille,1000
-kauri_sched_eco,cell_area_um2,11049
-kauri_sched_eco,core_area_um2,36222
-kauri_sched_eco,die_area_um2,37899.3
-kauri_sched_eco,eco_cells,123
-kauri_sched_eco,excepted_endpoints,360
+kauri_sched_eco,cell_area_um2,11001
+kauri_sched_eco,core_area_um2,36167.9
+kauri_sched_eco,die_area_um2,37843.8
+kauri_sched_eco,eco_cells,122
+kauri_sched_eco,excepted_endpoints,9786
 kauri_sched_eco,exceptions,14
-kauri_sched_eco,hold_slack_ns,-7.5e-05
+kauri_sched_eco,hold_slack_ns,0.000651
 kauri_sched_eco,max_delays_ns,1.25
 kauri_sched_eco,period_ns,1.25
-kauri_sched_eco,power_mw,63.8315
-kauri_sched_eco,setup_slack_ns,-0.341669
-kauri_sched_eco,synth_cells,71466
-kauri_sched_eco,timed_endpoints,44200
-kauri_sched_eco,wire_length_um,1.037e+06
+kauri_sched_eco,power_mw,63.9477
+kauri_sched_eco,setup_slack_ns,-4.15856
+kauri_sched_eco,synth_cells,71860
+kauri_sched_eco,timed_endpoints,44227
+kauri_sched_eco,wire_length_um,1.02851e+06

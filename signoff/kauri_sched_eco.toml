@@ -32,20 +32,12 @@ sdc = ["constraints/kauri_sched_shift.sdc"]
 [frozen]
 start = "build/flow/final/kauri_sched.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-# From build/eco/flow/patch/patch.txt of runs/18: the register line and the
-# nine "removed" lines. The sign-off fails a name here that matches no
-# change, so the list follows the patch.
+# From build/eco/flow/patch/patch.txt of runs/20: the register line and the
+# "removed" line. The sign-off fails a name here that matches no change, so
+# the list follows the patch.
 except = [
     "channel1.banks.holds_priority*",
-    "_59551_",
-    "_59571_",
-    "_59583_",
-    "_59612_",
-    "_59660_",
-    "_60883_",
-    "_79911_",
-    "rebuffer1725",
-    "rebuffer1726",
+    "_78698_",
 ]
 reason = "the ECO revision's new register joins an existing clock leaf, and the base gates whose every load the patch took over are removed"
 
