@@ -169,8 +169,10 @@ the ECO final DEF their segments overlap on the tracks at y = 45.40 and
 45.48 um between x = 114.1 and 117.3 um, beside the register that the
 patch added at the centre line, where the routing check also marks four M2
 end-of-line rules between ``_21453_`` and that register. The router reported no violation at the end of its second round, and
-the base's LVS passes, so the overlap comes from the held-wire route; which
-of these nets were held and which released was not traced in this run. A
+the base's LVS passes, so the overlap comes from the held-wire route; none of
+these nets is among the 79 that the second round released
+(``9_droute.release.txt``), and which of them kept their base wires through
+the patch was not traced in this run. A
 further round with these nets released is the next step.
 
 ``frozen`` failed because ``signoff/kauri_sched_eco.toml`` still listed the
