@@ -488,6 +488,152 @@ proc legalize {} {
 # enable nets that the new registers joined are among them. A database
 # before detailed routing has no wires, and then only the global route is
 # redone.
+#
+# A new cell sits where fill stood, under the base's wires, and the scan
+# flops have pins on M2 as well as M1. The ECO route holds every base wire as
+# a fixed shape, and the router checks no fixed shape against a cell's pins,
+# so a held M2 wire across a new flop's pins stayed as a short that only the
+# sign-off's routing and LVS checks found (three shorts and four end-of-line
+# markers at channel1.banks.holds_priority, runs/20). A wired net with a
+# shape within crossing_margin of a new cell's pin or obstruction above M1,
+# other than that cell's pin on the same net, therefore loses its wire too.
+# The path iterator gives wire segments and vias; the router's small patches
+# on a wire are not read, and the margin covers their extent.
+set crossing_margin 0.15
+
+proc new_cell_boxes {} {
+    global block is_base dbu crossing_margin
+    set margin [expr {round($crossing_margin * $dbu)}]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $is_base $inst]} {
+            continue
+        }
+        set master [$inst getMaster]
+        set bbox [$inst getBBox]
+        set x0 [$bbox xMin]
+        set y0 [$bbox yMin]
+        set width [$master getWidth]
+        set height [$master getHeight]
+        set orient [$inst getOrient]
+        set shapes {}
+        foreach mterm [$master getMTerms] {
+            set iterm [$inst findITerm [$mterm getName]]
+            set net [$iterm getNet]
+            foreach mpin [$mterm getMPins] {
+                foreach box [$mpin getGeometry] {
+                    lappend shapes $net $box
+                }
+            }
+        }
+        foreach box [$master getObstructions] {
+            lappend shapes NULL $box
+        }
+        foreach {net box} $shapes {
+            set layer [$box getTechLayer]
+            if {$layer eq "NULL" || ([$layer getType] eq "ROUTING" && [$layer getRoutingLevel] == 1)} {
+                continue
+            }
+            set bx0 [$box xMin]
+            set by0 [$box yMin]
+            set bx1 [$box xMax]
+            set by1 [$box yMax]
+            if {$orient in {MY R180}} {
+                lassign [list [expr {$width - $bx1}] [expr {$width - $bx0}]] bx0 bx1
+            } elseif {$orient ni {R0 MX}} {
+                error "eco: [$inst getName] has orientation $orient"
+            }
+            if {$orient in {MX R180}} {
+                lassign [list [expr {$height - $by1}] [expr {$height - $by0}]] by0 by1
+            }
+            lappend boxes [list $layer $net [expr {$x0 + $bx0 - $margin}] [expr {$y0 + $by0 - $margin}] \
+                [expr {$x0 + $bx1 + $margin}] [expr {$y0 + $by1 + $margin}]]
+        }
+    }
+    return $boxes
+}
+
+# The boxes are filed by layer and by a grid of crossing_bucket um, so that
+# each wire shape is compared with the boxes of its own buckets only.
+set crossing_bucket 1.0
+
+proc crosses {net layer x0 y0 x1 y1} {
+    global crossing_grid crossing_layers crossing_step
+    if {![dict exists $crossing_layers $layer]} {
+        return 0
+    }
+    for {set ix [expr {$x0 / $crossing_step}]} {$ix <= $x1 / $crossing_step} {incr ix} {
+        for {set iy [expr {$y0 / $crossing_step}]} {$iy <= $y1 / $crossing_step} {incr iy} {
+            if {![dict exists $crossing_grid "$layer $ix $iy"]} {
+                continue
+            }
+            foreach entry [dict get $crossing_grid "$layer $ix $iy"] {
+                lassign $entry box_net bx0 by0 bx1 by1
+                if {$box_net ne $net && $x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+
+proc crossed_nets {} {
+    global block changed_nets dbu crossing_bucket crossing_grid crossing_layers crossing_step
+    set crossing_step [expr {round($crossing_bucket * $dbu)}]
+    set crossing_grid [dict create]
+    set crossing_layers [dict create]
+    foreach box [new_cell_boxes] {
+        lassign $box layer net x0 y0 x1 y1
+        dict set crossing_layers $layer 1
+        for {set ix [expr {$x0 / $crossing_step}]} {$ix <= $x1 / $crossing_step} {incr ix} {
+            for {set iy [expr {$y0 / $crossing_step}]} {$iy <= $y1 / $crossing_step} {incr iy} {
+                dict lappend crossing_grid "$layer $ix $iy" [list $net $x0 $y0 $x1 $y1]
+            }
+        }
+    }
+    if {[dict size $crossing_layers] == 0} {
+        return {}
+    }
+    set crossed {}
+    set path_items [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [dict exists $changed_nets $net]} {
+            continue
+        }
+        set hit 0
+        $path_items begin $wire
+        while {!$hit && [$path_items getNextPath $path]} {
+            while {!$hit && [$path_items getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {![$shape isVia]} {
+                    set hit [crosses $net [$shape getTechLayer] \
+                        [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                    continue
+                }
+                set point [$path_shape cget -point]
+                set px [$point getX]
+                set py [$point getY]
+                set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+                foreach box [$via getBoxes] {
+                    if {[crosses $net [$box getTechLayer] [expr {$px + [$box xMin]}] \
+                            [expr {$py + [$box yMin]}] [expr {$px + [$box xMax]}] [expr {$py + [$box yMax]}]]} {
+                        set hit 1
+                        break
+                    }
+                }
+            }
+        }
+        if {$hit} {
+            lappend crossed $net
+        }
+    }
+    return $crossed
+}
+
 proc route_changes {name} {
     global block is_base changed_nets report_dir
     foreach inst [$block getInsts] {
@@ -500,6 +646,13 @@ proc route_changes {name} {
                 dict set changed_nets $net 1
             }
         }
+    }
+    # Crossing nets lose their wires but stay out of changed_nets, so that
+    # repair holds them as it holds every other base net.
+    set crossed [crossed_nets]
+    puts "eco: [llength $crossed] wired nets cross a new cell's pins above M1: [lrange [lmap net $crossed {$net getName}] 0 19]"
+    foreach net $crossed {
+        odb::dbWire_destroy [$net getWire]
     }
     set rerouted 0
     foreach net [dict keys $changed_nets] {
