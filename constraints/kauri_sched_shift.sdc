@@ -54,14 +54,16 @@ set_input_delay {*}$apb_clock -max 4000 [get_ports presetn]
 set_input_delay {*}$apb_clock -min 0 [get_ports presetn]
 # In test mode presetn also reaches the core logic's registers, through the
 # cold-reset bypass and the presetn synchronizer in clk, so it is timed on the
-# strobe of each clock whose registers it reaches. Its launch on one clock is
-# cut from the other clock's registers: each of those paths is timed by the
-# launch on the capturing clock, and the pclk-to-clk bound below is meant for
-# register paths between the domains, not for a port that the tester holds.
+# strobe of each clock whose registers it reaches. The tester holds presetn
+# for the whole shift, so a path from its launch on one clock to the other
+# clock's registers is bounded at one shift period (10 ns) rather than at the
+# 1.25 ns meant for register paths between the domains below; it is not cut,
+# so that every crossing keeps a bound. The hold side of both crossings is
+# cut below, as for every path between the domains.
 set_input_delay {*}$core_clock -max 4000 -add_delay [get_ports presetn]
 set_input_delay {*}$core_clock -min 0 -add_delay [get_ports presetn]
-set_false_path -from [get_clocks pclk] -through [get_ports presetn] -to [get_clocks clk]
-set_false_path -from [get_clocks clk] -through [get_ports presetn] -to [get_clocks pclk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks pclk] -through [get_ports presetn] -to [get_clocks clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -through [get_ports presetn] -to [get_clocks pclk]
 
 # Functional ports
 # The tester holds them during shift. They keep the scan strobe so that no
