@@ -68,3 +68,8 @@ droute_20,20_core_reset_rebuild.rst,260b966,24,detailed route (unbounded; conver
 fix_20,20_core_reset_rebuild.rst,260b966,24,post-route fixes by threshold-voltage swap (782 setup / 30 slew / 2 hold swaps),71507,63044,-0.0644,-9.4229,,0.0007,,0 router violations,,,0.225
 signoff_20,20_core_reset_rebuild.rst,260b966 (build of 260b966),24,whole sign-off run of the base (SIGNOFF FAIL: slack and electrical failed on new shift-mode presetn paths and one capacitance pin; drc open; 25 passed),71486,,-0.0644,-9.598,-0.0644,+0.00065,0,6 DRC markers in the kit's macro abstracts; routing and LVS clean,37844,,
 signoff_eco_20,20_core_reset_rebuild.rst,57e9db1 (ECO layout on the base of 260b966's build; ECO flow of 988edff),24,whole sign-off run of the ECO revision (SIGNOFF FAIL: frozen on its list of removed cells; routing and LVS on M2 shorts at the new register; slack and electrical; drc open; 23 passed),,,-0.4086,-35.03,-0.4086,met,0,6 DRC markers in the kit's macro abstracts; 3 shorts and 4 end-of-line markers in the routing check; 2 LVS shorts,,,
+groute_21,21_shift_constraints_eco_pins.rst,7a01cac (tree stage again with the shift constraints for presetn; RTL and placement of runs/20),24,global route,71507,,-0.0436,-4.3339,-0.0353,0.0050,0,not routed,,,
+droute_21,21_shift_constraints_eco_pins.rst,7a01cac,24,detailed route (unbounded; converged after iteration 7; 4500 s and 37.0 GB on 12 threads),71507,,-0.0818,-15.8001,,-0.0048,0,40244 / 8284 / 7104 / 260 / 4 / 1 / 1 / 0 router violations,,,
+fix_21,21_shift_constraints_eco_pins.rst,7a01cac,24,post-route fixes by threshold-voltage swap (745 setup / 29 slew / 5 hold swaps),71507,,-0.0820,-9.4979,,0.0004,,0 router violations,,,
+signoff_21,21_shift_constraints_eco_pins.rst,8049ab4 (layout of 7a01cac's build; the tree stage of 8049ab4 writes the same database),24,whole sign-off run of the base (SIGNOFF FAIL: slack on func setup and two stale shift rows; drc and electrical open; 25 passed),71486,,-0.0820,-9.244,-0.0820,+0.00040,0,6 DRC markers in the kit's macro abstracts; routing and LVS clean,37844,,
+signoff_eco_21,21_shift_constraints_eco_pins.rst,8049ab4 (ECO layout on the base of runs/21; ECO flow of 6ddb9aa),24,whole sign-off run of the ECO revision (SIGNOFF FAIL: slack on func setup and PHY output; routing and LVS only on stale pending rows; drc and electrical open; 24 passed),,,-0.4401,-38.81,-0.4401,+0.00033,0,6 DRC markers in the kit's macro abstracts; routing and LVS clean,,,

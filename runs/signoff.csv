@@ -7,19 +7,19 @@ kauri_sched,bench_overdue_write_beyond_limit_64,7
 kauri_sched,bench_refresh_ack_wait_max,95
 kauri_sched,bench_write_rate_alternating_permille,500
 kauri_sched,bench_write_rate_page_permille,1000
-kauri_sched,cell_area_um2,10988.2
+kauri_sched,cell_area_um2,10987.4
 kauri_sched,core_area_um2,36167.9
 kauri_sched,die_area_um2,37843.8
-kauri_sched,excepted_endpoints,9786
-kauri_sched,exceptions,14
-kauri_sched,hold_slack_ns,0.00065
-kauri_sched,max_delays_ns,1.25
+kauri_sched,excepted_endpoints,14845
+kauri_sched,exceptions,16
+kauri_sched,hold_slack_ns,0.000396
+kauri_sched,max_delays_ns,11.25
 kauri_sched,period_ns,1.25
-kauri_sched,power_mw,63.9422
-kauri_sched,setup_slack_ns,-4.15859
+kauri_sched,power_mw,63.9515
+kauri_sched,setup_slack_ns,-0.082039
 kauri_sched,synth_cells,71486
 kauri_sched,timed_endpoints,44223
-kauri_sched,wire_length_um,1.02593e+06
+kauri_sched,wire_length_um,1.02607e+06
 kauri_sched_eco,bench_column_rate_permille,1000
 kauri_sched_eco,bench_eco_column_rate_permille,1000
 kauri_sched_eco,bench_eco_hit_latency_cycles,5
@@ -30,17 +30,17 @@ kauri_sched_eco,bench_overdue_write_beyond_limit_64,7
 kauri_sched_eco,bench_refresh_ack_wait_max,95
 kauri_sched_eco,bench_write_rate_alternating_permille,500
 kauri_sched_eco,bench_write_rate_page_permille,1000
-kauri_sched_eco,cell_area_um2,11001
+kauri_sched_eco,cell_area_um2,11000
 kauri_sched_eco,core_area_um2,36167.9
 kauri_sched_eco,die_area_um2,37843.8
-kauri_sched_eco,eco_cells,122
-kauri_sched_eco,excepted_endpoints,9786
-kauri_sched_eco,exceptions,14
-kauri_sched_eco,hold_slack_ns,0.000651
-kauri_sched_eco,max_delays_ns,1.25
+kauri_sched_eco,eco_cells,118
+kauri_sched_eco,excepted_endpoints,14845
+kauri_sched_eco,exceptions,16
+kauri_sched_eco,hold_slack_ns,0.000333
+kauri_sched_eco,max_delays_ns,11.25
 kauri_sched_eco,period_ns,1.25
-kauri_sched_eco,power_mw,63.9477
-kauri_sched_eco,setup_slack_ns,-4.15856
+kauri_sched_eco,power_mw,63.9569
+kauri_sched_eco,setup_slack_ns,-0.44007
 kauri_sched_eco,synth_cells,71860
 kauri_sched_eco,timed_endpoints,44227
-kauri_sched_eco,wire_length_um,1.02851e+06
+kauri_sched_eco,wire_length_um,1.02864e+06
