@@ -31,10 +31,9 @@ stays cut, as for every path between the domains. The two constraint files
 differ only in exceptions on setup-type checks, and the tree stage repairs
 hold only in shift mode. The stage's shift hold step (``flow/shift_hold.tcl``),
 run again with the new file on the same input database, wrote a database
-identical byte for byte to the one built with 7a01cac (``cmp``), so the
-layout below is also what commit 8049ab4 builds. ``make finish`` at 8049ab4
-then reran the tree stage, whose stamp had changed; see the end of this
-record.
+identical byte for byte to the one built with 7a01cac (``cmp``). ``make
+finish`` at 8049ab4 then reran the whole tree stage, whose stamp had changed;
+see the end of this record.
 
 Base layout
 -----------
@@ -80,6 +79,16 @@ commit 8049ab4, 31 minutes::
     fail capacitance/func/TT: 1 pins over; worst _46238_/Y 23.27 fF (at most 23.04)
     fail capacitance/func/FF: 1 pins over; worst _46238_/Y 23.82 fF (at most 23.04)
     fail rule/M4.S.2: 6
+
+The project's own checks, run as ``make -o build/flow/10_final.odb -o
+build/flow/final/kauri_sched_SS.lib -o build/flow/4_scan.odb CHECK`` (see
+the end of this record): ``scan-sim`` passes through all 16 chains,
+``xprop-sim`` passes, ``targets`` passes (outline 1.291, 52.3% at the start,
+SLVT 22.5% of 76,658 cells, nothing above M7), and ``clock-tree`` fails on
+the loop skew at 42.7 ps, ``channel0.queue.entry_bank[1]`` to
+``channel0.entry_access_ready[2]``, register to register (222.4 ps in
+runs/20, on a clock gate's clock pin); the spread over all registers is
+145.3 ps.
 
 Shift setup and recovery now pass, and so does the crossing check
 (``constrained``, 19 of 19). The two shift rows of ``signoff/pending`` are
@@ -127,8 +136,28 @@ stage took 1,345 s and 15.5 GB.
     fail slew/func/SS: 89 pins over; worst _55010_/B2 0.3745 ns (at most 0.32)
     fail capacitance/func/TT and FF: _46238_/Y, as the base
 
+``make eco-budget`` on the final database: 118 cells added, resized or
+moved, of 400. ``make eco-scan-sim``: all 16 chains shift, the new register
+in its chain.
+
 The routing and LVS checks pass on the ECO layout; they failed only on their
 pending rows, which are removed, as are the two shift rows. ``frozen`` passes
 (7 of 7) with the removed cell that the list already named. The setup miss
 on the cross-channel candidate path is 31 ps worse than in runs/20 (it comes
 from the ECO RTL, see the README), and the slew misses follow the base's.
+
+Tree stage at 8049ab4
+---------------------
+
+After both sign-offs, ``make finish gds views THREADS=12`` at commit
+8049ab4 reran the tree stage, since its constraint input had changed. Its
+database holds the same cells, masters, places, orientations, connections
+and net attributes (non-default rules, dont_touch, guides) as the build's,
+read out of both through OpenROAD, but 2,227 of its 44,536,712 bytes differ
+from the build's; what they hold was not traced. Because the stages' stamps
+hash their inputs' content, the global route then started again, and the run
+was stopped there: a new route would not have finished, with both sign-offs,
+before this record. The layout judged above is therefore the build of commit
+7a01cac, and ``make`` at a later commit lays out the base again from the
+tree. The own checks and the ECO revision's budget and scan runs were run on
+that build by naming its databases to ``make -o``.

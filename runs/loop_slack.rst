@@ -62,6 +62,14 @@ at SS with the 5% derates and 40 ps of setup uncertainty.
      - ``channel0.queue.entry_bank[1]`` to
        ``channel0.entry_access_ready[16]``
 
+   * - Shift constraints for ``presetn``; the base laid out again from the
+       tree (no change in the loop's RTL or placement)
+     - ``make finish`` from the tree and the whole sign-off, commits 7a01cac
+       and 8049ab4, runs/21
+     - +10.8 after the tree, -35.3 at the global route, -82.0 at sign-off
+     - ``channel0.queue.entry_bank[1]`` to
+       ``channel0.entry_access_ready[16]``
+
 The back-end rows come from the unit's own synthesis and placement harness,
 which is not part of the repository, with SLVT logic and LVT flops. The
 whole-design rows come from the project's flow, which synthesises in LVT and

@@ -10,11 +10,11 @@ at 800 MHz with 12 SRAM macros.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the signal wires of the final route of runs/20, the
-base laid out from synthesis with the RTL in which a core reset alone keeps
-the metadata cache: the converged detailed route with its threshold-voltage
-fixes and the stubs on unloaded macro pins, streamed from the GDS of commit
-260b966's build. M2 blue, M3 red, M4 green, M5 amber, M6 purple and M7
+The picture shows the signal wires of the final route of runs/21, the
+base with the RTL in which a core reset alone keeps the metadata cache,
+laid out again from the tree with the shift constraints of commit 7a01cac:
+the converged detailed route with its threshold-voltage fixes and the stubs
+on unloaded macro pins, streamed from the GDS of that build. M2 blue, M3 red, M4 green, M5 amber, M6 purple and M7
 teal; the M8/M9 supply mesh is left out. The metadata macros fill the two
 north corners, the lookup logic and miss buffer lie between them, and the
 two channels' queues, ready flags, bank state and pick logic fill the south
@@ -25,13 +25,24 @@ the east edge. `doc/layout.png` is written by `scripts/route_image.py`.
 
 The layouts of both revisions are of commit 260b966's RTL, in which a core
 reset alone keeps the metadata cache and only a cold reset (with `presetn`
-also low) clears it (specification, Clocks and resets). The base was laid
-out again from synthesis in one `make finish`, and the ECO revision was made
-again on its final database with the ECO flow of commit 988edff (runs/20).
-The figures below come from that run: the whole `signoff run` of each
-revision with `--record` and the project's own checks, run as the steps of
-`make signoff` one by one on that build. A `make signoff` in one command
-has not been run on it. **Neither revision is signed off.**
+also low) clears it (specification, Clocks and resets). The base keeps the
+synthesis and placement of runs/20 and was laid out again from the tree with
+the shift constraints that time `presetn` on both clocks (commit 7a01cac).
+Commit 8049ab4 bounds those paths instead of cutting them. The tree stage's
+shift step, replayed with that file on the build's input, wrote a database
+identical byte for byte to the build's. A `make` at 8049ab4 reruns the whole
+tree stage, since its input changed: the rerun wrote the same cells, places,
+connections and net attributes as the build, but 2,227 of its 44.5 million
+bytes differ (not traced), so `make` goes on to route again. That rerun was
+stopped at the global route, so the layout judged here is the build of
+commit 7a01cac, and `make` at this commit would lay out the base again from
+the tree. The ECO revision was made again on
+the new final database with the ECO flow of commit 6ddb9aa (runs/21). The
+figures below come from that run: the whole `signoff run` of each revision
+at commit 8049ab4 with `--record`, and the project's own checks and the ECO
+revision's budget and scan runs, run one by one with `make -o` on that
+build. A `make signoff` in one
+command has not been run on it. **Neither revision is signed off.**
 
 Release 1.0 (commit 992644c, runs/18) was the first commit at which one
 `make signoff` ran both revisions through every check; its layouts are of
@@ -39,47 +50,40 @@ the earlier RTL, which discarded the cache on a core reset alone.
 
 Base revision (`signoff/kauri_sched.toml`), 25 checks passed:
 - Passed: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
-  structure, crossings, placement, macros, grid, routing, power (63.9 mW),
+  structure, crossings, placement, macros, grid, routing, power (63.95 mW),
   ir, lvs, corners, parasitics, clocks, sdc, constrained, exceptions, goals.
-  Hold is met at every corner in both modes (worst +0.65 ps), and the PHY
-  output that missed by 7.4 ps on the earlier layout now meets.
-- Failed, and now listed in `signoff/pending`: setup at SS in `func`
-  -64.4 ps on 516 of 21,873 endpoints (TNS -9.60 ns), in the
-  command-selection loop; 40 pins over the 320 ps slew at SS; one pin over
-  its capacitance limit (23.39 fF against 23.04 fF at SS); and in `shift`
-  setup -4.16 ns and recovery -2.90 ns from `presetn`, because the shift
-  constraints time `presetn` on `pclk` only while it now reaches the core's
-  registers in test mode. The fix for the last is a change to the shift
-  constraints, which are an input of the tree stage, so it waits for the
-  next run from the tree; a scratch session on this layout met shift setup
-  with it (runs/20). The run itself read SIGNOFF FAIL, since the shift,
-  capacitance and PHY-output rows were not yet in `signoff/pending`; with
-  them, `signoff run --only slack,electrical,drc` on the same build reads
-  all three checks open and nothing failed.
+  Hold is met at every corner in both modes (worst +0.40 ps), the PHY
+  outputs meet, and shift-mode setup and recovery from `presetn` now meet.
+- Failed, and listed in `signoff/pending`: setup at SS in `func` -82.0 ps
+  on 508 of 21,873 endpoints (TNS -9.24 ns), in the command-selection loop;
+  74 pins over the 320 ps slew at SS; one pin over its capacitance limit at
+  TT and FF (23.82 fF against 23.04 fF at FF). The run read SIGNOFF FAIL
+  because the two shift-mode rows of `signoff/pending` no longer had a miss
+  under them; they are removed.
 - Open: 6 `M4.S.2` markers inside the kit's fakeram abstracts (a read-data
   pin 24 nm from a supply strip on its row; the top cannot mend it).
-- The project's own checks (`make own-checks`): scan shift through all 16
-  chains, the four-state run and the targets pass; the loop skew check
-  fails at 222.4 ps, on a path into the clock pin of a field clock gate.
+- The project's own checks, each run with `make -o` naming the build's
+  databases so that `make` does not lay the base out again: scan shift
+  through all 16 chains, the four-state run and the targets pass (SLVT
+  22.5%); the loop skew check fails at 42.7 ps, register to register.
 
 ECO revision (`signoff/kauri_sched_eco.toml`, the shared four-activate
-window on the base's routed database), 23 checks passed:
+window on the base's routed database), 24 checks passed:
 - Passed: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
-  structure, crossings, placement, macros, grid, power, ir, corners, parasitics, clocks, sdc, constrained, exceptions, goals. Its
-  bench runs with the mode bit set meet the throughput and hit-latency
-  goals. The patch adds 120 cells with one register and removes one, and
-  repair adds two buffers (`make eco-budget`: 122 of 400); the scan shift
-  runs through all 16 chains (`make eco-scan-sim`). Hold is met at every
-  corner in both modes.
-- Failed: `lvs` and `routing`, 2 and 3 shorts between M2 wires of the ECO
-  route and 4 end-of-line markers at the new register, all within
-  (114.1 to 117.3, 45.4 to 45.5) um, which its router did not report; setup at SS
-  in `func` -408.6 ps on 707 endpoints (TNS -35.0 ns) on the cross-channel
-  candidate path; `phy1_cmd_addr[0]` -62.3 ps; 47 pins over slew at SS; the
-  base's capacitance pin and shift-mode `presetn` paths; and `frozen`,
-  whose list of removed cells still named the patch of runs/18. All but
-  `frozen` now stand in `signoff/pending`; with the list naming this
-  patch's removed cell, `signoff run --only frozen` passes (7 of 7).
+  structure, crossings, frozen, placement, macros, grid, power, ir, corners,
+  parasitics, clocks, sdc, constrained, exceptions, goals. The routing and
+  LVS checks find nothing on the layout and failed only on their pending
+  rows, which are removed: the ECO route now also redraws every base wire
+  that crosses a new cell's pins. Its bench runs with the mode bit set meet
+  the throughput and hit-latency goals. The patch adds 116 cells with one
+  register and removes one, and repair adds two buffers (118 added in the
+  ECO stage's budget count; `make eco-budget` on the final database: 118 of
+  400), and the scan shift runs through all 16 chains (`make eco-scan-sim`).
+  Hold is met at every corner in both modes.
+- Failed, and listed in `signoff/pending`: setup at SS in `func` -440.1 ps
+  on 755 endpoints (TNS -38.8 ns) on the cross-channel candidate path;
+  `phy1_cmd_bank[1]` -59.2 ps; 89 pins over slew at SS; the base's
+  capacitance pin.
 - Open: the same 6 `M4.S.2` markers.
 
 The ECO revision's setup miss comes from its RTL, not from the layout. Its
@@ -91,67 +95,77 @@ layout patch has not been found within the 400-cell budget (runs/18).
 Figures by stage, at SS in `func` (placement and tree on placement
 parasitics, global route on its own, the route on its extraction):
 
-| Stage | Third pass (runs/09, runs/11) | Fourth pass, abutted macros (runs/12, runs/13) | Fourth pass, spaced macros (runs/14 to runs/16) | Clean rebuild, slew margin (runs/17) | Core-reset RTL (runs/20) |
-|---|---|---|---|---|---|
-| detailed placement, WNS / loop | -7.2 ps / -3.3 ps | -0.5 ps (a port budget) / +54.4 ps | -1.1 ps / +58.0 ps | -1.1 ps / +58.0 ps | -11.5 ps (`phy0_blocked` input) / +55.6 ps |
-| clock tree after repair, WNS / TNS / loop / hold | -41.2 ps / -8.5 ns / -31.9 ps / +4.1 ps | -44.1 ps / -2.5 ns / -0.9 ps / +4.8 ps | -48.9 ps / -2.1 ns / +9.6 ps / +5.0 ps | -48.9 ps / -2.1 ns / +9.6 ps / +5.0 ps | -55.7 ps / -2.5 ns / +10.8 ps / +5.0 ps |
-| loop skew after the tree (`scripts/clock_tree_report.tcl`, limit 20 ps) | not measured | 70.7 ps | 53.0 ps | not measured; 45.8 ps on the final route | not measured; 222.4 ps on the final route, into a clock gate's clock pin |
-| global route after repair, WNS / TNS / loop / hold | -113.4 ps / -62.5 ns / -75.1 ps / +4.9 ps | -62.9 ps / -5.9 ns / -33.3 ps / +5.0 ps | -43.0 ps / -3.6 ns / -18.0 ps / +5.0 ps | -46.3 ps / -3.3 ns / -21.7 ps / +5.0 ps | -45.0 ps / -4.4 ns / -24.6 ps / +5.0 ps |
-| global route overflow, adjustment on M2 / M3 / M4 / above | none at 0.15 flat | none at 0.45 / 0.35 / 0.25 / 0.15 | none at 0.45 / 0.35 / 0.25 / 0.15 | none at 0.45 / 0.35 / 0.25 / 0.15 | none at 0.45 / 0.35 / 0.25 / 0.15 |
-| detailed route, violations after iterations 0 / 1 / 2 / 3 / 4 / last | 76,200 / 32,218 / 31,570 / stopped | 38,080 / 7,796 / 6,775 / 198 / 9 / 4 | 38,895 / 8,157 / 7,124 / 199 / 19 / 0 after iteration 7 | 38,985 / 8,432 / 6,921 / 292 / 8 / 0 after iteration 5 | 39,926 / 8,359 / 6,795 / 328 / 4 / 0 after iteration 5 |
-| routed, before / after the flavour fixes: WNS / TNS / hold / pins over slew at SS | | | -84.9 ps / -10.35 ns / -0.46 ps / 1,432 (runs/15); -65.6 ps / -5.17 ns / +0.3 ps / 396 (runs/16) | -71.5 ps / -9.58 ns / -1.3 ps / 177; -67.3 ps / -6.14 ns / 0.0 ps / 36 | -64.3 ps / -14.06 ns / -0.1 ps / 186; -64.4 ps / -9.42 ns / +0.7 ps / 39 |
+| Stage | Third pass (runs/09, runs/11) | Fourth pass, abutted macros (runs/12, runs/13) | Fourth pass, spaced macros (runs/14 to runs/16) | Clean rebuild, slew margin (runs/17) | Core-reset RTL (runs/20) | Core-reset RTL, tree again (runs/21) |
+|---|---|---|---|---|---|---|
+| detailed placement, WNS / loop | -7.2 ps / -3.3 ps | -0.5 ps (a port budget) / +54.4 ps | -1.1 ps / +58.0 ps | -1.1 ps / +58.0 ps | -11.5 ps (`phy0_blocked` input) / +55.6 ps | -11.5 ps / +55.6 ps (the placement of runs/20) |
+| clock tree after repair, WNS / TNS / loop / hold | -41.2 ps / -8.5 ns / -31.9 ps / +4.1 ps | -44.1 ps / -2.5 ns / -0.9 ps / +4.8 ps | -48.9 ps / -2.1 ns / +9.6 ps / +5.0 ps | -48.9 ps / -2.1 ns / +9.6 ps / +5.0 ps | -55.7 ps / -2.5 ns / +10.8 ps / +5.0 ps | -55.7 ps / -2.5 ns / +10.8 ps / +5.0 ps |
+| loop skew after the tree (`scripts/clock_tree_report.tcl`, limit 20 ps) | not measured | 70.7 ps | 53.0 ps | not measured; 45.8 ps on the final route | not measured; 222.4 ps on the final route, into a clock gate's clock pin | not measured; see the targets table |
+| global route after repair, WNS / TNS / loop / hold | -113.4 ps / -62.5 ns / -75.1 ps / +4.9 ps | -62.9 ps / -5.9 ns / -33.3 ps / +5.0 ps | -43.0 ps / -3.6 ns / -18.0 ps / +5.0 ps | -46.3 ps / -3.3 ns / -21.7 ps / +5.0 ps | -45.0 ps / -4.4 ns / -24.6 ps / +5.0 ps | -43.6 ps / -4.3 ns / -35.3 ps / +5.0 ps |
+| global route overflow, adjustment on M2 / M3 / M4 / above | none at 0.15 flat | none at 0.45 / 0.35 / 0.25 / 0.15 | none at 0.45 / 0.35 / 0.25 / 0.15 | none at 0.45 / 0.35 / 0.25 / 0.15 | none at 0.45 / 0.35 / 0.25 / 0.15 | none at 0.45 / 0.35 / 0.25 / 0.15 |
+| detailed route, violations after iterations 0 / 1 / 2 / 3 / 4 / last | 76,200 / 32,218 / 31,570 / stopped | 38,080 / 7,796 / 6,775 / 198 / 9 / 4 | 38,895 / 8,157 / 7,124 / 199 / 19 / 0 after iteration 7 | 38,985 / 8,432 / 6,921 / 292 / 8 / 0 after iteration 5 | 39,926 / 8,359 / 6,795 / 328 / 4 / 0 after iteration 5 | 40,244 / 8,284 / 7,104 / 260 / 4 / 0 after iteration 7 |
+| routed, before / after the flavour fixes: WNS / TNS / hold / pins over slew at SS | | | -84.9 ps / -10.35 ns / -0.46 ps / 1,432 (runs/15); -65.6 ps / -5.17 ns / +0.3 ps / 396 (runs/16) | -71.5 ps / -9.58 ns / -1.3 ps / 177; -67.3 ps / -6.14 ns / 0.0 ps / 36 | -64.3 ps / -14.06 ns / -0.1 ps / 186; -64.4 ps / -9.42 ns / +0.7 ps / 39 | -81.8 ps / -15.80 ns / -4.8 ps / 207; -82.0 ps / -9.50 ns / +0.4 ps / 74 |
 
-Figures below come from the sign-off runs of runs/20 on the build of commit
-260b966's RTL and its ECO layout, unless the row names another run.
+Figures below come from the sign-off runs of runs/21 at commit 8049ab4 on
+the build of the base at commit 7a01cac and its ECO layout, unless the row
+names another run.
 
 | Target (specification) | Base revision | ECO revision | Run | State |
 |---|---|---|---|---|
-| Core clock 800 MHz at SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | `func` setup WNS -64.4 ps (516 of 21,873 endpoints, TNS -9.60 ns); PHY outputs met; `shift` -4.16 ns from `presetn` (constraint fault) | -408.6 ps (707 endpoints, TNS -35.0 ns); `phy1_cmd_addr[0]` -62.3 ps; `shift` as the base | sign-off `slack`, runs/20 | open, both |
-| One-cycle command-selection loop | worst path `channel0.queue.entry_bank[1]` to `channel0.entry_access_ready[16]`, -64.4 ps; +10.8 ps after the tree, -24.6 ps at the global route | worst path `channel0.entry_activate_ready[15]` to `channel1.entry_other_ready[14]`, -408.6 ps, through the shared window's count | sign-off `slack`, runs/20 | open, both |
-| Hold 8 ps at SS and FF (uncertainty in the SDC) | met at every corner in both modes, worst +0.65 ps | met at every corner in both modes | sign-off `slack`, runs/20 | met |
-| Clock skew on the loop, at most 20 ps (loop budget) | 222.4 ps adverse, into a field clock gate's clock pin; 45.8 ps register to register on the earlier layout (runs/17); spread over all registers 138.6 ps, reported only | not measured | `make own-checks`, runs/20 | open |
-| Clock slew | met | met | sign-off `clocks`, runs/20 | met |
-| Static IR drop at most 3% per rail | met | met | sign-off `ir`, runs/20 | met |
-| Power on the sustained workload at SS | 63.9 mW | 63.9 mW | sign-off `power`, runs/20 | reported |
-| One column command per channel per cycle (row-hit reads across bank groups) | 1000 permille | 1000 permille with the mode bit set | sign-off `bench`, runs/20; CI | met |
-| Hit read to first command within 5 cycles | 5 cycles | 5 cycles with the mode bit set | sign-off `bench`, runs/20; CI | met |
-| Writes in one 2 KB page / alternating pages | 1000 / 500 permille | 1000 / 500 permille | sign-off `bench`, runs/20; CI | met (rates stated in the specification) |
-| A completed write survives a core reset alone; ready within 64 cycles of it, 300 after a cold reset | `test=reset_keeps_writes` passes; ready rose 8 to 28 cycles after each core reset alone | passes on the ECO bench, with the mode bit clear and set | sign-off `bench`, runs/20; CI | met |
-| Outline about 1.3:1 at 52% starting utilization | die 221.08 x 171.18 um (1.291), 37,844 um2 against the lock's 38,300; 52.3% at the start | the same outline (frozen) | sign-off `goals`; `make targets`, runs/20 | met |
-| SLVT at most 32% of cells | 22.5% of 76,669 cells after the flavour fixes | not measured | `make targets`, runs/20 | met (base) |
-| Signal routing on M1 to M7 | no router violation after five iterations; the routing check passes | no violation from the router after the second round, but the routing check finds 3 shorts and 4 end-of-line markers at the new register, and LVS 2 shorts | sign-off `routing`, `lvs`, runs/20 | met (base); open (ECO) |
-| About 50,000 cells, `QUEUE_DEPTH` 24 to 48 | 71,486 cells at synthesis at depth 24 | 71,860 at synthesis of the ECO RTL | sign-off `size`, runs/20 | open: 43% above the estimate, inside the 100,000 limit |
-| Slew and capacitance at most the Liberty's limits | 40 pins over slew at SS; 1 pin over capacitance at every corner | 47 pins over slew at SS; the same capacitance pin | sign-off `electrical`, runs/20 | open, both |
-| ECO: at most 400 cells added, resized or moved; macros, pins and clock tree unchanged | | 122 added, 0 resized, 0 moved, 1 removed; `frozen` passes with the list of removed cells naming this patch's | `make eco-budget`; sign-off `frozen` (`--only`), runs/20 | met |
-| Scan: full, 15 chains on `clk`, one on `pclk` | shift simulation through every chain passes on the final netlist | passes, with the new register in its chain | `make own-checks`; `make eco-scan-sim`, runs/20 | met |
-| No control output unknown after reset (four-state) | passes | not run on the ECO RTL | `make own-checks`, runs/20 | met (base) |
-| Bench, coverage and mutants | pass | pass | sign-off, runs/20; CI (base) | met |
-| Gate-level runs, equivalence, structure, crossings on the final netlist | pass | pass (equivalence against the resynthesized ECO RTL) | sign-off, runs/20 | met |
-| DRC and LVS | LVS passes; DRC 6 markers inside the kit's macro abstracts | LVS 2 shorts; the same 6 DRC markers | sign-off `drc`, `lvs`, runs/20 | open |
-| Hand-off views | GDS, LEF, Liberty and SPEF for SS, TT and FF, netlist, SDC of each mode | the same | `make views`, `make eco-views`, runs/20 | built |
+| Core clock 800 MHz at SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | `func` setup WNS -82.0 ps (508 of 21,873 endpoints, TNS -9.24 ns); PHY outputs met; `shift` met | -440.1 ps (755 endpoints, TNS -38.8 ns); `phy1_cmd_bank[1]` -59.2 ps; `shift` met | sign-off `slack`, runs/21 | open, both |
+| One-cycle command-selection loop | worst path `channel0.queue.entry_bank[1]` to `channel0.entry_access_ready[16]`, -82.0 ps; +10.8 ps after the tree, -35.3 ps at the global route | worst path `channel0.entry_activate_ready[15]` to `channel1.entry_other_ready[6]`, -440.1 ps, through the shared window's count | sign-off `slack`, runs/21 | open, both |
+| Hold 8 ps at SS and FF (uncertainty in the SDC) | met at every corner in both modes, worst +0.40 ps | met at every corner in both modes, worst +0.33 ps | sign-off `slack`, runs/21 | met |
+| Clock skew on the loop, at most 20 ps (loop budget) | 42.7 ps adverse, register to register; spread over all registers 145.3 ps, reported only | not measured | `make clock-tree`, runs/21 | open |
+| Clock slew | met | met | sign-off `clocks`, runs/21 | met |
+| Static IR drop at most 3% per rail | met | met | sign-off `ir`, runs/21 | met |
+| Power on the sustained workload at SS | 63.95 mW | 63.96 mW | sign-off `power`, runs/21 | reported |
+| One column command per channel per cycle (row-hit reads across bank groups) | 1000 permille | 1000 permille with the mode bit set | sign-off `bench`, runs/21; CI | met |
+| Hit read to first command within 5 cycles | 5 cycles | 5 cycles with the mode bit set | sign-off `bench`, runs/21; CI | met |
+| Writes in one 2 KB page / alternating pages | 1000 / 500 permille | 1000 / 500 permille | sign-off `bench`, runs/21; CI | met (rates stated in the specification) |
+| A completed write survives a core reset alone; ready within 64 cycles of it, 300 after a cold reset | `test=reset_keeps_writes` passes; ready rose 8 to 28 cycles after each core reset alone (runs/20) | passes on the ECO bench, with the mode bit clear and set | sign-off `bench`, runs/21; CI | met |
+| Outline about 1.3:1 at 52% starting utilization | die 221.08 x 171.18 um (1.291), 37,844 um2 against the lock's 38,300; 52.3% at the start | the same outline (frozen) | sign-off `goals`; `make targets`, runs/21 | met |
+| SLVT at most 32% of cells | 22.5% of 76,658 cells after the flavour fixes | not measured | `make targets`, runs/21 | met (base) |
+| Signal routing on M1 to M7 | no router violation after iteration 7 of the route; the routing check passes | no router violation after the second round; the routing check passes | sign-off `routing`, runs/21 | met |
+| About 50,000 cells, `QUEUE_DEPTH` 24 to 48 | 71,486 cells at synthesis at depth 24 | 71,860 at synthesis of the ECO RTL | sign-off `size`, runs/21 | open: 43% above the estimate, inside the 100,000 limit |
+| Slew and capacitance at most the Liberty's limits | 74 pins over slew at SS; 1 pin over capacitance at TT and FF | 89 pins over slew at SS; the same capacitance pin | sign-off `electrical`, runs/21 | open, both |
+| ECO: at most 400 cells added, resized or moved; macros, pins and clock tree unchanged | | 118 added, 0 resized, 0 moved, 1 removed; `frozen` passes | `make eco-budget`; sign-off `frozen`, runs/21 | met |
+| Scan: full, 15 chains on `clk`, one on `pclk` | shift simulation through every chain passes on the final netlist | passes, with the new register in its chain | `make scan-sim`; `make eco-scan-sim`, runs/21 | met |
+| No control output unknown after reset (four-state) | passes | not run on the ECO RTL | `make xprop-sim`, runs/21 | met (base) |
+| Bench, coverage and mutants | pass | pass | sign-off, runs/21; CI (base) | met |
+| Gate-level runs, equivalence, structure, crossings on the final netlist | pass | pass (equivalence against the resynthesized ECO RTL) | sign-off, runs/21 | met |
+| DRC and LVS | LVS passes; DRC 6 markers inside the kit's macro abstracts | LVS passes; the same 6 DRC markers | sign-off `drc`, `lvs`, runs/21 | open (DRC) |
+| Hand-off views | GDS, LEF, Liberty and SPEF for SS, TT and FF, netlist, SDC of each mode | the same | `make views`, `make eco-views`, runs/21 | built |
 
 Closed so far: the specification, interface, review table (R1 to R20),
 protocol models, reference model, full-size RTL, testbench, the flow to a
 routed GDS and the hand-off views of both revisions, the core reset that
 keeps the metadata cache (RTL, model, bench, documents) laid out in both
-revisions, the project's own checks, a detailed route of the base with no router
-violation and passing routing and LVS checks, hold at every corner for both, clock slew, power, IR and constraints for both, the integration notes
-for both revisions, and the ECO revision's function (specification section,
-RTL, model and bench patches in `eco/`, its runs passing on the patched
-copy) with a functional patch proved by ABC within the 400-cell budget.
-Open: setup timing of the base (the command-selection loop, -64.4 ps) and
-of the ECO revision (-408.6 ps, the cross-channel candidate path, which
-needs a change to the ECO RTL), the shift constraints for `presetn`, the
-loop skew, slew at SS (40 and 47 pins) and one capacitance pin, one ECO PHY
-output (-62.3 ps), the ECO route's shorts and end-of-line markers at its new register (routing and LVS), the kit abstracts' DRC markers,
-and a `make signoff` of both revisions in one command.
+revisions, the shift constraints for `presetn` (shift setup, recovery and
+crossings pass), the project's own checks, a detailed route of each revision
+with no router violation and passing routing and LVS checks, hold at every
+corner for both, clock slew, power, IR and constraints for both, the
+integration notes for both revisions, and the ECO revision's function
+(specification section, RTL, model and bench patches in `eco/`, its runs
+passing on the patched copy) with a functional patch proved by ABC within
+the 400-cell budget.
+Open: setup timing of the base (the command-selection loop, -82.0 ps) and
+of the ECO revision (-440.1 ps, the cross-channel candidate path, which
+needs a change to the ECO RTL), the loop skew, slew at SS (74 and 89 pins)
+and one capacitance pin at TT and FF, one ECO PHY output (-59.2 ps), the kit
+abstracts' DRC markers, a base layout that `make` at this commit rebuilds
+from the tree (see above), and a `make signoff` of both revisions in one
+command.
 
 Known weaknesses:
-- The stage results of runs/20 come from one `make finish` from synthesis
-  on an empty build folder, then `make gds views` and `make eco-gds
-  eco-views`; the two sign-offs and the own checks were run as the steps of
-  `make signoff`, not as one command.
-- Setup on the route is -64.4 ps after the flavour fixes. The failing paths
+- The stage results of runs/21 come from one `make finish gds views` from
+  the tree on the build of runs/20, then `make eco-gds eco-views`; the two
+  sign-offs and the own checks were run as the steps of `make signoff`, not
+  as one command.
+- Two detailed routes of the same placement, whose trees differed only by
+  two shift-mode hold buffers, ended 18 ps apart at the loop's worst
+  endpoint (-64.4 and -82.0 ps) and at 39 and 74 pins over slew (runs/20,
+  runs/21). The flow has no stage that mends single paths on the route
+  without a new route of their nets.
+- Setup on the route is -82.0 ps after the flavour fixes (runs/21). The failing paths
   run through SLVT cells, flops and clock cells. The loop's bank fields sit
   on per-entry field clock gates (`request_queue.sv`) and clock after the
   ready flags that capture them. Moving them to the free clock with a load
@@ -162,7 +176,7 @@ Known weaknesses:
   route of its nets did not converge (`make repair`, `make reroute`,
   run at commit 6c75938 on the layout of runs/17, runs/19). The finish
   does not take these stages, CI does not run them, and they have not been
-  run on the layout of runs/20.
+  run on the layouts of runs/20 and runs/21.
 - The torn reset edge that review row R19 fixes is shown by reasoning only:
   no simulation lets a reset fall inside a cycle at a gate-level delay.
 - In the two or three cycles between the fall of `rst_n` and the core
@@ -172,12 +186,16 @@ Known weaknesses:
 - The bench exercises writes that were in flight at a core reset only on
   scratch lines, where it accepts any count that the lost writes could have
   left; no checked line lost a write in flight in any run.
-- The ECO route left M2 shorts and end-of-line markers at its new register
-  that its router did not report and the sign-off's routing and LVS checks
-  found (runs/20); why the held-wire route missed them is not traced.
+- The ECO route holds the base's wires as fixed shapes, and its router does
+  not check them against a cell's pins. The ECO stage therefore redraws
+  every base wire within 0.15 um of a new cell's pin or obstruction above
+  M1; it reads wire segments and vias, not the router's small patches,
+  which the margin is taken to cover. Only the sign-off's routing and LVS
+  checks show that nothing was missed (they pass in runs/21).
 - The loop skew check counts a clock gate's clock pin as a loop endpoint, so
-  its worst figure on the layout of runs/20 is a gate's early clock against
-  a queue flop (222.4 ps), not a register pair.
+  on the layout of runs/20 its worst figure was a gate's early clock against
+  a queue flop (222.4 ps), not a register pair; on that of runs/21 the worst
+  is a register pair (42.7 ps).
 - OpenSTA's worst-slack query disagrees with `report_checks` after cells
   are replaced in a session (-360.1 against -65.6 ps in the fix stage,
   -1,151.4 against -86.5 ps in runs/14); the fix stage takes its figures
@@ -186,14 +204,15 @@ Known weaknesses:
   `M4.W.5` can mark them where a sampled window covers them (runs/16).
 - The ECO patch search runs its proofs with 5 s time-outs, so its result
   depends on the machine's load: runs on the same kind of netlists gave 126,
-  127, 135 and 123 added cells (runs/15 to runs/17).
+  127, 135 and 123 added cells (runs/15 to runs/17), and on the same
+  netlists 120 and 116 (runs/20, runs/21).
 - The ECO patch log reports three inputs across the centre line from base
   logic into one gate. Traced on the ECO database, they are channel 0's own
   activate wish into the new priority register of channel 1, as the ECO RTL
   computes it from both channels; the gate sits 5 um east of the centre
   line (runs/18). Review row R12's own concern does stand, though: the
   candidate flag that each channel reads from the other is an OR of flops,
-  not a flop, and the ECO revision misses setup by 408.6 ps on it (runs/20).
+  not a flop, and the ECO revision misses setup by 440.1 ps on it (runs/21).
 - In runs/18 the ECO stage's own timing after the patch read -0.44 ps and one
   violating endpoint where the sign-off read -341.7 ps, so its setup repair
   did nothing for the cross-channel path; its hold on global-route estimates
@@ -205,8 +224,8 @@ Known weaknesses:
   markers, so their wires were drawn again; the clock tree's cells, places
   and sinks are unchanged and `frozen` passes, and the clock check passes
   on the ECO revision (runs/18).
-- The base's fix stage keeps no hold margin: the worst hold is +0.65 ps in
-  runs/20, and in runs/18 the ECO route's rerouted neighbours took a scan
+- The base's fix stage keeps no hold margin: the worst hold is +0.40 ps in
+  runs/21, and in runs/18 the ECO route's rerouted neighbours took a scan
   path from +0.03 ps to -0.075 ps.
 - The detailed router needs about 39 GB for this block whatever its thread
   count, so the base's route cannot share the 47 GB machine with a sign-off
@@ -215,15 +234,15 @@ Known weaknesses:
   global route (runs/12).
 - The clock gates' clock pins arrive 50 to 150 ps before the registers that
   drive their enables (runs/07).
-- Mutant survivors in the sign-off of runs/20: a stuck-at-0 on a high tag
+- Mutant survivors in both sign-offs of runs/21 (the same as in runs/20): a stuck-at-0 on a high tag
   bit (tag bits that ``A[33:29]`` feed are always zero under the port rule,
   so no legal run can set it), a stuck reset in the queue-empty logic (the
   core reset always lasts a second edge, which recomputes it), and a flipped
   bit in the reset value of a miss-buffer entry's address, which is read
   only under the entry's valid bit and is loaded on the edge that sets it.
-  The base run also listed `!reset` stuck at 1 in `slot2_go`; the bench of
-  commit 4c3427c kills it (a scratch copy with the mutant fails), and the
-  ECO run, whose bench had that change, did not list it. ``data_enable``
+  The base run of runs/20 also listed `!reset` stuck at 1 in `slot2_go`;
+  the bench of commit 4c3427c kills it (a scratch copy with the mutant
+  fails), and no run since has listed it. ``data_enable``
   stuck at 1 is proved equivalent at the lookup's outputs by `make prove`
   (sby, k-induction) while the sign-off's own proof does not finish.
 - The R13 case reaches the meeting at M3 at one of its 11 release distances
@@ -245,7 +264,11 @@ part 924 s, the flow through placement 1,627 s and the early check 226 s.
 That is over the 20-minute aim, and the flow part holds it there. On a
 clean clone of commit 2d04bbc with an empty `HOME`, `.ci/run` passed in
 1,116 s with nothing else running: the function part 802 s, the flow
-through placement 1,012 s and the early check 102 s. The whole
+through placement 1,012 s and the early check 102 s. On a clean clone of
+commit 88cc157 with an empty `HOME` it passed in 1,240 s, with the project's
+own checks on four more cores beside it for its first 15 minutes: the
+function part 879 s, the flow through placement 1,120 s and the early check
+119 s. The whole
 test used 86 core-minutes (78 user, 8 system), where four cores give 80 in
 20 minutes, and global placement's first timing repair keeps fewer than two
 cores busy for most of its run, so the parts cannot be packed tighter.
