@@ -5,6 +5,7 @@
     "rtl/clock_gate.sv",
     "rtl/sync_bit.sv",
     "rtl/reset_sync.sv",
+    "rtl/port_gate.sv",
     "rtl/sram_256x64.sv",
     "rtl/sram_256x128.sv",
     "rtl/regfile_32x46.sv",
@@ -73,7 +74,7 @@
       "+test=row_hit_race",
       "+test=blocked",
       "+test=fill_order",
-      "+test=resets,reset_keeps_writes",
+      "+test=resets,reset_keeps_writes,reset_edges,reset_pulse",
       "+test=age_limit,overdue",
       "+test=refresh"
     ]

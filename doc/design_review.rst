@@ -240,9 +240,9 @@ Runs that do not exist yet are marked "to be named".
        lost.
      - serious
      - The core logic takes its reset through two flops and holds it for a
-       second edge, so it changes only at edges. The fill request port drops
-       with that reset, so the port and the miss buffer agree on every
-       transfer.
+       second edge, so it changes only at edges. The fill request port holds
+       back a write-back only while that reset is asserted, so the port and
+       the miss buffer agree on every transfer.
      - none
      - bench ``test=reset_keeps_writes`` (resets timed against the model in
        mid-traffic); the torn edge itself is shown by reasoning only

@@ -2,11 +2,16 @@ Kauri-SCHED interface
 =====================
 
 This is what an agent at the ports of ``kauri_sched`` sees. Every output is
-registered, and every output except ``apb_prdata`` is gated by its domain's
-reset. While ``presetn`` is low, ``apb_prdata`` can hold any value until the
-first edge of ``pclk``. Every field of an output port is zero
-in a cycle in which its ``valid`` is low (``phyN_cmd_id`` has its own rule), so
-the ports can be compared cycle by cycle against the reference model.
+registered. Every output except ``apb_prdata`` drops as soon as its domain's
+reset input falls, with one exception: the fill request port keeps offering a
+write-back until the core logic's own reset acts, two or three cycles of
+``clk`` after ``rst_n`` falls, and at power-up it can show a write-back of any
+value until then. The outputs of the core domain stay low until the edge at
+which the core logic leaves its reset. While ``presetn`` is low,
+``apb_prdata`` can hold any value until the first edge of ``pclk``. Every
+field of an output port is zero in a cycle in which its ``valid`` is low
+(``phyN_cmd_id`` has its own rule), so the ports can be compared cycle by
+cycle against the reference model.
 
 Ports
 -----
@@ -237,7 +242,8 @@ Handshakes and timing at the ports
 A transfer happens in a cycle in which ``valid`` and ``ready`` are both high.
 ``l2_reqN_ready`` is high exactly when the core domain is out of reset and
 started, channel N is enabled, and its two-entry intake buffer is not full.
-``fill_rsp_ready`` is high when the response register is empty.
+``fill_rsp_ready`` is high when the core domain is out of reset and the
+response register is empty.
 
 The PHY sees a command in the cycle after the one in which it was picked, and
 its ID two cycles after that. ``blocked`` applies to the cycle in which it is

@@ -38,9 +38,9 @@ In scan shift both clocks run at 10 ns. ``rst_n`` resets the core domain and
 ``presetn`` the APB domain, both active low. Each reset is asserted
 asynchronously and released through a two-stage synchronizer in its own domain.
 The flops use a synchronous reset, because the kit's scan flops have no
-asynchronous reset. The synchronizer output gates every ``ready`` and
-``valid`` output of its domain, so a port drops its handshake in the same
-instant as the reset input falls, well before the synchronous reset has acted.
+asynchronous reset. In the APB domain the synchronizer output gates
+``apb_pready`` and ``apb_pslverr``, so they drop in the same instant as
+``presetn`` falls.
 
 In the core domain the logic takes its reset from the synchronizer output
 through two more flops, and one further flop holds it for a second edge. The
@@ -49,10 +49,32 @@ logic therefore enters reset at the second or third edge of ``clk`` after
 Because this reset changes only at edges, a reset that falls inside a cycle
 never applies part of that cycle's update to the metadata cache, which a core
 reset alone keeps. The logic runs on until then, so a write that has not
-completed can still change its line's entry. The fill request port is gated by
-the logic's own reset and not by the synchronizer output, so the miss buffer
-and the fill agent see the same transfers at every edge. In test mode both
-resets bypass their synchronizers and these flops.
+completed can still change its line's entry.
+
+The core ports are closed from the instant ``rst_n`` falls to the edge at
+which the logic leaves its reset. Each group of ports (each L2 channel, each
+PHY channel, and the fill ports) has a gate of its own near its pins: three
+flops in a chain that takes the synchronizer output and is cleared by
+``rst_n`` itself. The gate opens at the edge at which the logic's reset
+falls, so it equals the synchronizer output together with the inverse of the
+logic's reset. For example, when ``rst_n`` rises in the cycle before edge R1,
+the synchronizer releases at R2, the logic takes its reset at R3, R4 and R5,
+and the gates open at R5, so the first transfer can be at R6. While a gate is
+closed, every output of its group is zero and the logic sees no ``valid`` on
+the group's inputs, so the logic accepts a request or a fill response exactly
+when the port does. Nothing that the logic did
+between the fall of ``rst_n`` and its reset reaches a port, even for a pulse
+of ``rst_n`` that no edge of ``clk`` sees.
+
+The fill request port holds back a fill read while the fill gate is closed,
+because the reset drops it. It holds back a write-back only while the logic
+is in reset, so a kept write-back can still leave in the cycles before the
+reset acts and leaves again from the edge at which the reset ends. The miss
+buffer therefore sees the same transfers as the fill agent at every edge. At
+power-up that port can show a write-back of any value until the logic's reset
+acts, two or three edges after ``rst_n`` falls, while the fill agent is held
+in reset. In test mode both resets bypass their synchronizers, these flops
+and the gates.
 
 A reset of the core domain alone discards every request that was accepted and
 not completed, the miss buffer with the fills it waits for, and the bank
@@ -72,7 +94,8 @@ request port. The APB registers keep their values. After the release the core
 waits for a fresh copy of the parameter bundle (see below). A kept write-back
 is offered on the fill request port before any fill. The ``l2_req*_ready``
 outputs rise within 64 cycles of ``clk`` after the later of the two releases
-(``rst_n`` and ``presetn``).
+(``rst_n`` and ``presetn``), or within 300 when the core reset alone comes
+before the walk of a cold reset has ended (see below).
 
 A core reset is cold when ``presetn`` is also low while the core logic is in
 reset. The core sees ``presetn`` through a two-stage synchronizer of its own

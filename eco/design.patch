@@ -1,7 +1,7 @@
 diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
-@@ -1,25 +1,25 @@
+@@ -1,26 +1,26 @@
  {
    "top": "kauri_sched",
    "files": [
@@ -9,6 +9,7 @@ diff -ruN a/design.json b/design.json
 -    "rtl/clock_gate.sv",
 -    "rtl/sync_bit.sv",
 -    "rtl/reset_sync.sv",
+-    "rtl/port_gate.sv",
 -    "rtl/sram_256x64.sv",
 -    "rtl/sram_256x128.sv",
 -    "rtl/regfile_32x46.sv",
@@ -28,6 +29,7 @@ diff -ruN a/design.json b/design.json
 +    "build/eco/src/rtl/clock_gate.sv",
 +    "build/eco/src/rtl/sync_bit.sv",
 +    "build/eco/src/rtl/reset_sync.sv",
++    "build/eco/src/rtl/port_gate.sv",
 +    "build/eco/src/rtl/sram_256x64.sv",
 +    "build/eco/src/rtl/sram_256x128.sv",
 +    "build/eco/src/rtl/regfile_32x46.sv",
@@ -46,7 +48,7 @@ diff -ruN a/design.json b/design.json
    ],
    "inc": [],
    "clocks": [
-@@ -49,37 +49,38 @@
+@@ -50,37 +50,38 @@
    "bench": {
      "top": "kauri_sched_tb",
      "files": [
@@ -88,7 +90,7 @@ diff -ruN a/design.json b/design.json
 -      "+test=blocked",
 -      "+test=fill_order",
 +      "+test=blocked,row_hit_race",
-       "+test=resets,reset_keeps_writes",
+       "+test=resets,reset_keeps_writes,reset_edges,reset_pulse",
 -      "+test=age_limit,overdue",
 -      "+test=refresh"
 +      "+test=refresh,age_limit,overdue",

@@ -78,7 +78,7 @@ diff -ruN a/rtl/bank_state.sv b/rtl/bank_state.sv
 diff -ruN a/rtl/kauri_sched.sv b/rtl/kauri_sched.sv
 --- a/rtl/kauri_sched.sv
 +++ b/rtl/kauri_sched.sv
-@@ -259,11 +259,13 @@
+@@ -351,11 +351,13 @@
    logic [1:0][9:0]  command_id;
    logic [1:0]       refresh_ack;
  
@@ -95,7 +95,7 @@ diff -ruN a/rtl/kauri_sched.sv b/rtl/kauri_sched.sv
  
    sched_channel #(
      .QUEUE_DEPTH (QUEUE_DEPTH)
-@@ -322,7 +324,13 @@
+@@ -415,7 +417,13 @@
      .init_done       (init_done[0]),
      .idle            (core_idle[0]),
      .faw_count       (faw_count[0]),
@@ -110,7 +110,7 @@ diff -ruN a/rtl/kauri_sched.sv b/rtl/kauri_sched.sv
    );
  
    sched_channel #(
-@@ -382,9 +390,40 @@
+@@ -476,9 +484,40 @@
      .init_done       (init_done[1]),
      .idle            (core_idle[1]),
      .faw_count       (faw_count[1]),
@@ -150,8 +150,8 @@ diff -ruN a/rtl/kauri_sched.sv b/rtl/kauri_sched.sv
 +  end
 +
    // Core domain outputs
-   // Every output is forced to zero by the synchronizer output, which falls
-   // together with rst_n, so no transfer is offered or accepted in the cycles
+   // Every output of a group is forced to zero while its gate is closed: from
+   // the instant rst_n falls, through the edges at which the core logic takes
 diff -ruN a/rtl/request_queue.sv b/rtl/request_queue.sv
 --- a/rtl/request_queue.sv
 +++ b/rtl/request_queue.sv
@@ -211,7 +211,7 @@ diff -ruN a/rtl/request_queue.sv b/rtl/request_queue.sv
 diff -ruN a/rtl/sched_channel.sv b/rtl/sched_channel.sv
 --- a/rtl/sched_channel.sv
 +++ b/rtl/sched_channel.sv
-@@ -75,7 +75,15 @@
+@@ -76,7 +76,15 @@
    output logic               init_done,
    output logic               idle,
    output logic [2:0]         faw_count,
@@ -228,7 +228,7 @@ diff -ruN a/rtl/sched_channel.sv b/rtl/sched_channel.sv
  );
  
    // Intake to lookup
-@@ -228,6 +236,7 @@
+@@ -230,6 +238,7 @@
      .queue_count           (queue_count),
      .queue_empty           (queue_empty),
      .act_candidate         (act_candidate),
@@ -236,7 +236,7 @@ diff -ruN a/rtl/sched_channel.sv b/rtl/sched_channel.sv
      .entry_access_ready    (entry_access_ready),
      .entry_other_ready     (entry_other_ready),
      .entry_activate_ready  (entry_activate_ready),
-@@ -319,6 +328,9 @@
+@@ -321,6 +330,9 @@
      .bank_activate_ready   (bank_activate_ready),
      .bank_precharge_ready  (bank_precharge_ready),
      .faw_count             (faw_count),
@@ -246,7 +246,7 @@ diff -ruN a/rtl/sched_channel.sv b/rtl/sched_channel.sv
      .refresh_hold          (refresh_hold),
      .refresh_ready         (refresh_ready),
      .all_precharged        (all_precharged)
-@@ -340,6 +352,10 @@
+@@ -342,6 +354,10 @@
      .cpl_bursts     (cpl_bursts)
    );
  

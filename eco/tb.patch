@@ -108,7 +108,7 @@ diff -ruN a/tb/activate_window_monitor.sv b/tb/activate_window_monitor.sv
 diff -ruN a/tb/kauri_sched_tb.sv b/tb/kauri_sched_tb.sv
 --- a/tb/kauri_sched_tb.sv
 +++ b/tb/kauri_sched_tb.sv
-@@ -83,6 +83,7 @@
+@@ -85,6 +85,7 @@
  
    // Bench state
    string       test_name = "workload";
@@ -116,7 +116,7 @@ diff -ruN a/tb/kauri_sched_tb.sv b/tb/kauri_sched_tb.sv
    string       phase = "reset";
    logic [31:0] seed = 32'd1;
    longint      cycle = 0;
-@@ -284,6 +285,13 @@
+@@ -291,6 +292,13 @@
      );
    end
  
@@ -130,7 +130,7 @@ diff -ruN a/tb/kauri_sched_tb.sv b/tb/kauri_sched_tb.sv
    metadata_memory_agent memory (
      .clk              (clk),
      .rst_n            (rst_n),
-@@ -1161,10 +1169,10 @@
+@@ -1366,10 +1374,10 @@
        rate[channel] = column_count[channel] * 1000 / measured_cycles;
        $display("channel %0d: %0d column commands in %0d cycles", channel, column_count[channel], measured_cycles);
      end
@@ -143,7 +143,7 @@ diff -ruN a/tb/kauri_sched_tb.sv b/tb/kauri_sched_tb.sv
      longint      worst;
      longint      latency;
      logic [22:0] page;
-@@ -1200,6 +1208,28 @@
+@@ -1405,6 +1413,28 @@
        end
      end
  
@@ -172,7 +172,7 @@ diff -ruN a/tb/kauri_sched_tb.sv b/tb/kauri_sched_tb.sv
      begin_phase("reads of cleared lines");
      for (int channel = 0; channel < 2; channel++) begin
        send(channel, write_of(line_address(pool[channel][0], 4'd9), 3'd0));
-@@ -1219,7 +1249,7 @@
+@@ -1424,7 +1454,7 @@
      if (worst != 5) begin
        fail($sformatf("an uncontended metadata-hit read reached its first command after %0d cycles, not 5", worst));
      end
@@ -181,7 +181,7 @@ diff -ruN a/tb/kauri_sched_tb.sv b/tb/kauri_sched_tb.sv
    endtask
  
    task automatic report_rules();
-@@ -1864,9 +1894,10 @@
+@@ -2077,9 +2107,10 @@
      random_traffic_both(100);
      drain();
  
@@ -194,7 +194,7 @@ diff -ruN a/tb/kauri_sched_tb.sv b/tb/kauri_sched_tb.sv
      fork
        random_traffic_both(400);
        begin
-@@ -2576,6 +2607,442 @@
+@@ -3581,6 +3612,449 @@
      $display("FIGURE refresh_ack_wait_max %0d", longest);
    endtask
  
@@ -566,6 +566,13 @@ diff -ruN a/tb/kauri_sched_tb.sv b/tb/kauri_sched_tb.sv
 +    random_traffic_both(200);
 +    drain();
 +
++    // Resets at points spread over the cycle, and pulses, with the bit set.
++    // The cold resets at the end of the first clear it.
++    test_reset_edges();
++    set_mode(1'b1);
++    test_reset_pulse();
++    drain();
++
 +    // Priority goes to channel 1 before a quiet core reset. The bit is then
 +    // cleared for the warm-up, so that nothing moves priority until both
 +    // channels start together.
@@ -637,7 +644,7 @@ diff -ruN a/tb/kauri_sched_tb.sv b/tb/kauri_sched_tb.sv
    task automatic final_report();
      for (int channel = 0; channel < 2; channel++) begin
        if (channel == 0) begin
-@@ -2642,6 +3109,11 @@
+@@ -3650,6 +4124,11 @@
          "replay_order":  test_replay_order();
          "overdue":       test_overdue();
          "refresh":       test_refresh();

@@ -32,6 +32,9 @@ foreach unit $::env(SYNTH_KEEP) {
         setattr -mod -set keep_hierarchy 1 $module
     }
 }
+# The port gates are copies of one chain, one for each group of ports, so
+# that each can sit near its pins. Merging would leave one gate for all.
+setattr -set keep 1 {t:$adff}
 flatten
 synth -top $design -run fine: -noabc
 opt -purge

@@ -311,6 +311,12 @@ module kauri_sched_model #(
   logic            blocked       [2];
   logic            refresh_request [2];
 
+  // The ports are closed from the fall of rst_n until the edge at which the
+  // logic leaves its reset, and the logic sees no valid on them meanwhile
+  logic            quiet;
+
+  assign quiet = reset || port_reset;
+
   assign request_valid[0] = l2_req0_valid;
   assign request_valid[1] = l2_req1_valid;
   assign request_in[0]    = '{write: l2_req0_write, addr: l2_req0_addr, id: l2_req0_id, bursts: l2_req0_bursts};
@@ -966,7 +972,7 @@ module kauri_sched_model #(
   task automatic drive_fill_port();
     int oldest;
 
-    if (fill_out.valid && !fill_req_ready)
+    if (fill_out.valid && !(fill_req_ready && (fill_out.write || !quiet)))
       return;
 
     fill_out_next = '0;
@@ -992,14 +998,14 @@ module kauri_sched_model #(
   endtask
 
   task automatic take_fill_response();
-    if (fill_rsp_valid && start && !install.valid)
+    if (fill_rsp_valid && !quiet && !install.valid)
       install_next = '{valid: 1'b1, data: fill_rsp_data,
                        channel: miss[fill_rsp_tag].channel, line: line_of(miss[fill_rsp_tag].request.addr),
                        phase: 2'd0, victim: 2'd0};
   endtask
 
   task automatic take_request(int channel);
-    if (request_valid[channel] && start && params.enable[channel] && intake_count[channel] < 2) begin
+    if (request_valid[channel] && !quiet && start && params.enable[channel] && intake_count[channel] < 2) begin
       intake_next[channel][intake_count_next[channel]] = request_in[channel];
       intake_count_next[channel] = intake_count_next[channel] + 1;
     end
@@ -1185,12 +1191,12 @@ module kauri_sched_model #(
   end
 
   // Ports
-  // The handshakes drop with the reset synchronizer, a few cycles before the
-  // logic's own reset. The fill request port alone follows the logic's reset,
-  // so that its transfers and the fill port register always agree.
-  logic quiet;
+  // A write-back is held back only while the logic is in reset, so that the
+  // port's transfers and the fill port register always agree. A fill read,
+  // which the reset drops, is held back while the ports are closed.
+  logic fill_offer;
 
-  assign quiet = reset || port_reset;
+  assign fill_offer = !reset && fill_out.valid && (fill_out.write || !quiet);
 
   assign l2_req0_ready = !quiet && start && params.enable[0] && intake_count[0] < 2;
   assign l2_req1_ready = !quiet && start && params.enable[1] && intake_count[1] < 2;
@@ -1202,13 +1208,13 @@ module kauri_sched_model #(
   assign l2_cpl1_id     = quiet ? 10'd0 : completion[1].id;
   assign l2_cpl1_bursts = quiet ? 3'd0 : completion[1].bursts;
 
-  assign fill_req_valid   = !reset && fill_out.valid;
-  assign fill_req_write   = !reset && fill_out.write;
-  assign fill_req_channel = !reset && fill_out.channel;
-  assign fill_req_addr    = reset ? 23'd0 : fill_out.addr;
-  assign fill_req_tag     = reset ? 3'd0 : fill_out.tag;
-  assign fill_req_data    = reset ? 64'd0 : fill_out.data;
-  assign fill_rsp_ready   = !quiet && start && !install.valid;
+  assign fill_req_valid   = fill_offer;
+  assign fill_req_write   = fill_offer && fill_out.write;
+  assign fill_req_channel = fill_offer && fill_out.channel;
+  assign fill_req_addr    = fill_offer ? fill_out.addr : 23'd0;
+  assign fill_req_tag     = fill_offer ? fill_out.tag : 3'd0;
+  assign fill_req_data    = fill_offer ? fill_out.data : 64'd0;
+  assign fill_rsp_ready   = !quiet && !install.valid;
 
   assign phy0_cmd_valid = !quiet && command[0].valid;
   assign phy0_cmd_type  = quiet ? 2'd0 : command[0].kind;

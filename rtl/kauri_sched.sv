@@ -97,6 +97,9 @@ module kauri_sched #(
   logic reset;
   logic apb_reset;
   logic cold_reset;
+  logic [1:0] l2_open;
+  logic [1:0] phy_open;
+  logic fill_open;
 
   reset_sync core_reset_sync (
     .clk         (clk),
@@ -143,6 +146,51 @@ module kauri_sched #(
   assign reset      = test_mode ? ~core_reset_n : core_reset_timed | core_reset_held;
   assign cold_reset = test_mode ? ~core_reset_n & ~core_apb_reset_n : reset & cold_reset_timed;
   assign apb_reset  = ~apb_reset_n;
+
+  // Each group of core ports has its own gate near its pins. A gate closes as
+  // soon as rst_n falls and opens at the edge at which the core logic leaves
+  // its reset, so it is closed at every edge at which the logic takes its
+  // reset and through the cycles before the reset acts. It equals the
+  // synchronizer output and the inverse of the logic's reset together.
+  port_gate l2_gate0 (
+    .clk        (clk),
+    .reset_n_in (rst_n),
+    .released   (core_reset_n),
+    .test_mode  (test_mode),
+    .open_out   (l2_open[0])
+  );
+
+  port_gate l2_gate1 (
+    .clk        (clk),
+    .reset_n_in (rst_n),
+    .released   (core_reset_n),
+    .test_mode  (test_mode),
+    .open_out   (l2_open[1])
+  );
+
+  port_gate phy_gate0 (
+    .clk        (clk),
+    .reset_n_in (rst_n),
+    .released   (core_reset_n),
+    .test_mode  (test_mode),
+    .open_out   (phy_open[0])
+  );
+
+  port_gate phy_gate1 (
+    .clk        (clk),
+    .reset_n_in (rst_n),
+    .released   (core_reset_n),
+    .test_mode  (test_mode),
+    .open_out   (phy_open[1])
+  );
+
+  port_gate fill_gate (
+    .clk        (clk),
+    .reset_n_in (rst_n),
+    .released   (core_reset_n),
+    .test_mode  (test_mode),
+    .open_out   (fill_open)
+  );
 
   // APB registers and parameter crossing
   kauri_pkg::params_t registers;
@@ -234,6 +282,15 @@ module kauri_sched #(
   logic [2:0]       fill_tag;
   logic [63:0]      fill_data;
   logic             fill_response_ready;
+  logic             fill_request_ready;
+  logic             fill_response_valid;
+
+  // The miss buffer sees a transfer on the fill ports exactly when the port
+  // does: a fill read is withheld while the fill gate is closed, a write-back
+  // only while the logic is in reset (the miss buffer's own condition), and a
+  // response is taken only while the gate is open.
+  assign fill_request_ready  = fill_req_ready & (fill_write | fill_open);
+  assign fill_response_valid = fill_rsp_valid & fill_open;
 
   miss_buffer misses (
     .clk              (clk),
@@ -269,13 +326,13 @@ module kauri_sched #(
     .writeback_data   (writeback_data),
     .channel_busy     (miss_busy),
     .fill_req_valid   (fill_valid),
-    .fill_req_ready   (fill_req_ready),
+    .fill_req_ready   (fill_request_ready),
     .fill_req_write   (fill_write),
     .fill_req_channel (fill_channel),
     .fill_req_addr    (fill_addr),
     .fill_req_tag     (fill_tag),
     .fill_req_data    (fill_data),
-    .fill_rsp_valid   (fill_rsp_valid),
+    .fill_rsp_valid   (fill_response_valid),
     .fill_rsp_ready   (fill_response_ready),
     .fill_rsp_tag     (fill_rsp_tag),
     .fill_rsp_data    (fill_rsp_data)
@@ -309,7 +366,7 @@ module kauri_sched #(
     .test_enable     (scan_en),
     .params          (params),
     .accept_enable   (accepting[0]),
-    .l2_valid        (l2_req0_valid),
+    .l2_valid        (l2_req0_valid & l2_open[0]),
     .l2_ready        (request_ready[0]),
     .l2_write        (l2_req0_write),
     .l2_addr         (l2_req0_addr),
@@ -370,7 +427,7 @@ module kauri_sched #(
     .test_enable     (scan_en),
     .params          (params),
     .accept_enable   (accepting[1]),
-    .l2_valid        (l2_req1_valid),
+    .l2_valid        (l2_req1_valid & l2_open[1]),
     .l2_ready        (request_ready[1]),
     .l2_write        (l2_req1_write),
     .l2_addr         (l2_req1_addr),
@@ -423,44 +480,55 @@ module kauri_sched #(
   );
 
   // Core domain outputs
-  // Every output is forced to zero by the synchronizer output, which falls
-  // together with rst_n, so no transfer is offered or accepted in the cycles
-  // before the synchronous reset has acted.
-  assign l2_req0_ready  = request_ready[0] & core_reset_n;
-  assign l2_req1_ready  = request_ready[1] & core_reset_n;
+  // Every output of a group is forced to zero while its gate is closed: from
+  // the instant rst_n falls, through the edges at which the core logic takes
+  // its reset, to the edge at which it leaves it. So no transfer is offered or
+  // accepted in the cycles before the reset has acted or while it acts, and
+  // nothing that the logic did after rst_n fell reaches a port. The request
+  // valids above take the same gates, so the logic accepts a request exactly
+  // when the port does.
+  assign l2_req0_ready  = request_ready[0] & l2_open[0];
+  assign l2_req1_ready  = request_ready[1] & l2_open[1];
 
-  assign l2_cpl0_valid  = completion_valid[0] & core_reset_n;
-  assign l2_cpl0_id     = completion_id[0] & {10{core_reset_n}};
-  assign l2_cpl0_bursts = completion_bursts[0] & {3{core_reset_n}};
-  assign l2_cpl1_valid  = completion_valid[1] & core_reset_n;
-  assign l2_cpl1_id     = completion_id[1] & {10{core_reset_n}};
-  assign l2_cpl1_bursts = completion_bursts[1] & {3{core_reset_n}};
+  assign l2_cpl0_valid  = completion_valid[0] & l2_open[0];
+  assign l2_cpl0_id     = completion_id[0] & {10{l2_open[0]}};
+  assign l2_cpl0_bursts = completion_bursts[0] & {3{l2_open[0]}};
+  assign l2_cpl1_valid  = completion_valid[1] & l2_open[1];
+  assign l2_cpl1_id     = completion_id[1] & {10{l2_open[1]}};
+  assign l2_cpl1_bursts = completion_bursts[1] & {3{l2_open[1]}};
 
-  assign phy0_cmd_valid = command_valid[0] & core_reset_n;
-  assign phy0_cmd_type  = command_type[0] & {2{core_reset_n}};
-  assign phy0_cmd_bank  = command_bank[0] & {4{core_reset_n}};
-  assign phy0_cmd_addr  = command_addr[0] & {14{core_reset_n}};
-  assign phy0_cmd_last  = command_last[0] & core_reset_n;
-  assign phy0_cmd_id    = command_id[0] & {10{core_reset_n}};
-  assign phy1_cmd_valid = command_valid[1] & core_reset_n;
-  assign phy1_cmd_type  = command_type[1] & {2{core_reset_n}};
-  assign phy1_cmd_bank  = command_bank[1] & {4{core_reset_n}};
-  assign phy1_cmd_addr  = command_addr[1] & {14{core_reset_n}};
-  assign phy1_cmd_last  = command_last[1] & core_reset_n;
-  assign phy1_cmd_id    = command_id[1] & {10{core_reset_n}};
+  assign phy0_cmd_valid = command_valid[0] & phy_open[0];
+  assign phy0_cmd_type  = command_type[0] & {2{phy_open[0]}};
+  assign phy0_cmd_bank  = command_bank[0] & {4{phy_open[0]}};
+  assign phy0_cmd_addr  = command_addr[0] & {14{phy_open[0]}};
+  assign phy0_cmd_last  = command_last[0] & phy_open[0];
+  assign phy0_cmd_id    = command_id[0] & {10{phy_open[0]}};
+  assign phy1_cmd_valid = command_valid[1] & phy_open[1];
+  assign phy1_cmd_type  = command_type[1] & {2{phy_open[1]}};
+  assign phy1_cmd_bank  = command_bank[1] & {4{phy_open[1]}};
+  assign phy1_cmd_addr  = command_addr[1] & {14{phy_open[1]}};
+  assign phy1_cmd_last  = command_last[1] & phy_open[1];
+  assign phy1_cmd_id    = command_id[1] & {10{phy_open[1]}};
 
-  assign phy0_refresh_ack = refresh_ack[0] & core_reset_n;
-  assign phy1_refresh_ack = refresh_ack[1] & core_reset_n;
+  assign phy0_refresh_ack = refresh_ack[0] & phy_open[0];
+  assign phy1_refresh_ack = refresh_ack[1] & phy_open[1];
 
-  // The fill request port drops with the core logic's own reset, so its transfers and the miss
-  // buffer agree at every edge and a write-back is never lost between them.
-  assign fill_req_valid   = fill_valid & ~reset;
-  assign fill_req_write   = fill_write & ~reset;
-  assign fill_req_channel = fill_channel & ~reset;
-  assign fill_req_addr    = fill_addr & {23{~reset}};
-  assign fill_req_tag     = fill_tag & {3{~reset}};
-  assign fill_req_data    = fill_data & {64{~reset}};
-  assign fill_rsp_ready   = fill_response_ready & core_reset_n;
+  // The fill request port holds a write-back until the logic's own reset acts
+  // and offers it again from the edge at which the reset ends, so that the
+  // port and the miss buffer agree at every edge and a kept write-back is
+  // never lost between them. A fill read, which the reset drops, is withheld
+  // as soon as rst_n falls and until the gate opens. The response port follows
+  // the gate.
+  logic fill_offer;
+
+  assign fill_offer       = fill_valid & ~reset & (fill_write | fill_open);
+  assign fill_req_valid   = fill_offer;
+  assign fill_req_write   = fill_write & fill_offer;
+  assign fill_req_channel = fill_channel & fill_offer;
+  assign fill_req_addr    = fill_addr & {23{fill_offer}};
+  assign fill_req_tag     = fill_tag & {3{fill_offer}};
+  assign fill_req_data    = fill_data & {64{fill_offer}};
+  assign fill_rsp_ready   = fill_response_ready & fill_open;
 
   // APB domain outputs
   assign apb_pready  = pready & apb_reset_n;

@@ -7,8 +7,9 @@ module reset_sync (
   output logic reset_n_out
 );
 
-  // Asynchronous clear on purpose. These two stages are the only flops that
-  // see the raw reset, and they stay out of the scan chains.
+  // Asynchronous clear on purpose. These two stages and the port gates that
+  // follow the core synchronizer are the only flops that see the raw reset,
+  // and they stay out of the scan chains.
   logic [1:0] sync_stage;
 
   always_ff @(posedge clk or negedge reset_n_in) begin

@@ -13,6 +13,8 @@ module kauri_sched_tb;
   logic rst_n = 1'b0;
   logic presetn = 1'b0;
   real  clk_half = 0.625;
+  logic reset_missed = 1'b0;
+  logic edge_rst_n;
 
   // L2 ports
   logic [1:0]  req_valid;
@@ -242,7 +244,7 @@ module kauri_sched_tb;
 
     request_scoreboard #(.CHANNEL(channel)) scoreboard (
       .clk              (clk),
-      .rst_n            (rst_n),
+      .rst_n            (edge_rst_n),
       .cold_reset       (cold_reset),
       .seed             (seed),
       .req_valid        (req_valid[channel]),
@@ -271,7 +273,7 @@ module kauri_sched_tb;
 
     dram_timing_monitor #(.CHANNEL(channel)) monitor (
       .clk       (clk),
-      .rst_n     (rst_n),
+      .rst_n     (edge_rst_n),
       .params    (params),
       .cmd_valid (cmd_valid[channel]),
       .cmd_type  (cmd_type[channel]),
@@ -283,7 +285,7 @@ module kauri_sched_tb;
 
     phy_refresh_agent #(.CHANNEL(channel)) refresher (
       .clk     (clk),
-      .rst_n   (rst_n),
+      .rst_n   (edge_rst_n),
       .ack     (refresh_ack[channel]),
       .request (refresh_request[channel])
     );
@@ -320,7 +322,7 @@ module kauri_sched_tb;
 
   port_rule_checker ports (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (edge_rst_n),
     .cold_reset       (cold_reset),
     .pclk             (pclk),
     .presetn          (presetn),
@@ -356,12 +358,20 @@ module kauri_sched_tb;
   );
 
   // Clocks, model reset and start
+  // clk stops low while clock_stopped is set, and its edges keep their phase
+  logic clock_stopped = 1'b0;
+
   initial begin
     real period;
     if ($value$plusargs("period_ns=%f", period)) begin
       clk_half = period / 2.0;
     end
-    forever #(clk_half) clk = ~clk;
+    forever begin
+      #(clk_half);
+      if (clk || !clock_stopped) begin
+        clk = ~clk;
+      end
+    end
   end
 
   // pclk is offset so that its edges never meet clk edges
@@ -377,7 +387,9 @@ module kauri_sched_tb;
   // Copies of the design's reset synchronizers, and of the core logic's reset
   // that follows them by two edges and is held for a third. The model takes
   // the logic's reset, because a core reset alone keeps the cache and leaves
-  // no tag walk to hide the first cycles after it.
+  // no tag walk to hide the first cycles after it. The core ports are closed
+  // (port_reset) from the fall of rst_n to the edge at which the logic's
+  // reset ends.
   logic [1:0] core_reset_stage = 2'b00;
   logic [1:0] apb_reset_stage = 2'b00;
   logic [1:0] logic_reset_stage = 2'b11;
@@ -411,9 +423,21 @@ module kauri_sched_tb;
     cold_reset_stage  <= {cold_reset_stage[0], !core_synchronized_n && !apb_synchronized_n};
   end
 
-  assign port_reset  = !core_synchronized_n;
+  assign port_reset  = !core_synchronized_n || model_reset;
   assign model_reset = test_mode ? !rst_n : logic_reset_stage[1] || logic_reset_held;
   assign cold_reset  = test_mode ? !rst_n && !presetn : model_reset && cold_reset_stage[1];
+
+  // rst_n as the edges of clk see it. A pulse that no edge sees still counts
+  // as a low rst_n at the next edge, so that checkers and records restart.
+  always @(negedge rst_n) begin
+    reset_missed = 1'b1;
+  end
+
+  always @(posedge clk) begin
+    reset_missed <= 1'b0;
+  end
+
+  assign edge_rst_n = rst_n && !reset_missed;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -463,7 +487,8 @@ module kauri_sched_tb;
                        model_fill_req_data};
 
     // A write-back kept through a core reset leaves before ready rises, so
-    // the fill request port is compared from the release on
+    // the fill ports are compared from the release on
+    fill_differ = fill_differ || fill_rsp_ready !== model_fill_rsp_ready;
     differ = armed && !model_reset && fill_differ;
     if (start) begin
       differ = fill_differ
@@ -471,8 +496,7 @@ module kauri_sched_tb;
             || cpl_valid !== model_cpl_valid
             || cmd_valid !== model_cmd_valid
             || cmd_last !== model_cmd_last
-            || refresh_ack !== model_refresh_ack
-            || fill_rsp_ready !== model_fill_rsp_ready;
+            || refresh_ack !== model_refresh_ack;
       for (int channel = 0; channel < 2; channel++) begin
         differ = differ
               || {cpl_id[channel], cpl_bursts[channel]} !== {model_cpl_id[channel], model_cpl_bursts[channel]}
@@ -506,12 +530,119 @@ module kauri_sched_tb;
         mismatch("fill_req_addr", 64'(fill_req_addr), 64'(model_fill_req_addr)),
         mismatch("fill_req_tag", 64'(fill_req_tag), 64'(model_fill_req_tag)),
         mismatch("fill_req_data", fill_req_data, model_fill_req_data),
-        start ? mismatch("fill_rsp_ready", 64'(fill_rsp_ready), 64'(model_fill_rsp_ready)) : ""};
+        mismatch("fill_rsp_ready", 64'(fill_rsp_ready), 64'(model_fill_rsp_ready))};
       if (keep_going) begin
         mismatches++;
         $display("BENCH FAIL %s, cycle %0d, phase %s: design and model differ:%s", test_name, cycle, phase, report);
       end else begin
         fail({"design and model differ:", report});
+      end
+    end
+  end
+
+  // Closed core ports
+  // While the ports are closed no port offers or takes anything, except that
+  // a kept write-back can leave until the logic's reset acts. The first edges
+  // after power-up are not judged, because the gates clear at the first edge.
+  // With +keep_going a fault is printed and the run fails at its end.
+  int unsigned port_faults = 0;
+
+  function automatic void port_fault(string message);
+    if (keep_going) begin
+      port_faults++;
+      $display("BENCH FAIL %s, cycle %0d, phase %s: %s", test_name, cycle, phase, message);
+    end else begin
+      fail(message);
+    end
+  endfunction
+
+  function automatic string raised_outputs(logic write_back_allowed);
+    string text;
+    text = "";
+    if (req_ready !== 2'b00) begin
+      text = {text, $sformatf(" l2_req_ready %b", req_ready)};
+    end
+    if (cpl_valid !== 2'b00) begin
+      text = {text, $sformatf(" l2_cpl_valid %b", cpl_valid)};
+    end
+    if (cmd_valid !== 2'b00) begin
+      text = {text, $sformatf(" phy_cmd_valid %b", cmd_valid)};
+    end
+    if (refresh_ack !== 2'b00) begin
+      text = {text, $sformatf(" phy_refresh_ack %b", refresh_ack)};
+    end
+    if (fill_rsp_ready !== 1'b0) begin
+      text = {text, " fill_rsp_ready"};
+    end
+    if (fill_req_valid !== 1'b0 && !(write_back_allowed && fill_req_write === 1'b1)) begin
+      text = {text, " fill_req_valid with ", request_kind(fill_req_write === 1'b1, "a write-back", "a fill read")};
+    end
+    return text;
+  endfunction
+
+  always @(posedge clk) begin
+    string raised;
+    if (cycle > 4 && port_reset) begin
+      raised = raised_outputs(!model_reset);
+      if (raised != "") begin
+        port_fault($sformatf("the core ports are closed and the logic %s, but they show%s",
+                             request_kind(model_reset, "takes its reset at this edge", "has not yet taken its reset"),
+                             raised));
+      end
+    end
+  end
+
+  always @(negedge rst_n) begin
+    #0.001;
+    if (!rst_n && fill_req_valid === 1'b1 && fill_req_write !== 1'b1) begin
+      port_fault("a fill read is still offered just after rst_n fell");
+    end
+  end
+
+  // Reset window of the reset tests, from the fall of rst_n to the logic's
+  // first normal edge. No command, completion or fill read reaches a port in
+  // it, and no transfer is taken while the ports are closed. The window's
+  // edges are counted, and those at which the logic takes its reset.
+  logic judging_resets = 1'b0;
+  logic reset_window = 1'b0;
+  int   window_edges = 0;
+  int   window_reset_edges = 0;
+
+  always @(negedge rst_n) begin
+    if (judging_resets) begin
+      reset_window = 1'b1;
+      window_edges = 0;
+      window_reset_edges = 0;
+    end
+  end
+
+  always @(posedge clk) begin
+    string raised;
+    if (reset_window) begin
+      window_edges++;
+      window_reset_edges += int'(model_reset);
+      raised = "";
+      if (cmd_valid !== 2'b00) begin
+        raised = {raised, $sformatf(" phy_cmd_valid %b", cmd_valid)};
+      end
+      if (cpl_valid !== 2'b00) begin
+        raised = {raised, $sformatf(" l2_cpl_valid %b", cpl_valid)};
+      end
+      if (fill_req_valid === 1'b1 && fill_req_write !== 1'b1) begin
+        raised = {raised, " a fill read"};
+      end
+      if (port_reset && (req_valid & req_ready) !== 2'b00) begin
+        raised = {raised, $sformatf(" requests taken on ports %b", req_valid & req_ready)};
+      end
+      if (port_reset && fill_rsp_valid && fill_rsp_ready !== 1'b0) begin
+        raised = {raised, " a fill response taken"};
+      end
+      if (raised != "") begin
+        port_fault($sformatf("edge %0d after rst_n fell, with the logic %s, shows%s", window_edges,
+                             request_kind(model_reset, "in reset", "out of reset"), raised));
+      end
+      if (!model_reset && window_reset_edges != 0) begin
+        reset_window = 1'b0;
       end
     end
   end
@@ -2012,7 +2143,7 @@ module kauri_sched_tb;
   always @(posedge clk) begin
     logic [33:0] line;
     for (int channel = 0; channel < 2; channel++) begin
-      if (!rst_n) begin
+      if (!edge_rst_n) begin
         keep_read_history[channel] = 2'b00;
       end else begin
         if (keep_read_history[channel][1] && keep_read_line[channel].exists(cmd_id[channel])) begin
@@ -2146,6 +2277,11 @@ module kauri_sched_tb;
         if (keep_open[channel].exists(line) && !from_memory) begin
           continue;
         end
+
+        // L2 drops a write that it has not handed over when rst_n falls
+        if (!kept_count[channel].exists(line)) begin
+          continue;
+        end
         if (from_memory) begin
           expected = memory_count(channel, line);
           differ += int'(expected != kept_count[channel][line]);
@@ -2253,6 +2389,14 @@ module kauri_sched_tb;
     begin_phase("core reset alone with write-backs waiting and requests in flight");
     write_backs = memory.write_backs;
     length = 1 + int'(draw() % 10);
+
+    // The fill agent is ready at the first edge after rst_n falls, where the
+    // closed port holds the fill read back. Taken there, it would let the
+    // write-back behind it into the port before the reset.
+    if (fill_first) begin
+      @(negedge clk);
+      memory.ready_low = 1'b0;
+    end
     fork
       core_reset(length);
       begin
@@ -2493,6 +2637,280 @@ module kauri_sched_tb;
     keep_watch = 1'b0;
   endtask
 
+  // Core resets at points spread over the cycle
+  // rst_n falls a fraction of a cycle after an edge, stays low for the given
+  // number of edges and rises a fraction of a cycle after the last of them.
+  task automatic core_reset_at(int length, real fall, real rise);
+    @(posedge clk);
+    #(2.0 * clk_half * fall);
+    rst_n = 1'b0;
+    repeat (length) @(posedge clk);
+    #(2.0 * clk_half * rise);
+    rst_n = 1'b1;
+  endtask
+
+  // The logic takes its reset from the third edge after rst_n falls to the
+  // fifth after it rises, so its first normal edge is the sixth
+  task automatic check_window(int length);
+    int waited;
+    waited = 0;
+    while (reset_window) begin
+      @(posedge clk);
+      if (++waited > 20) begin
+        fail("the logic did not leave its reset");
+      end
+    end
+    if (window_reset_edges != length + 3 || window_edges != length + 6) begin
+      fail($sformatf("the logic took its reset at %0d edges and first ran normally at edge %0d, not %0d and %0d",
+                     window_reset_edges, window_edges, length + 3, length + 6));
+    end
+  endtask
+
+  // A core reset falls in the cycle in which a fill response is offered.
+  // The closed port must not take it, so the line misses again afterwards.
+  task automatic reset_at_fill_response(int channel);
+    logic [33:0] line;
+    int          waited;
+    int          length;
+    begin_phase($sformatf("core reset in the cycle in which a fill response of channel %0d is offered", channel));
+    line = line_address(make_page(5'd0, 14'h700 + 14'(channel), 2'd1, 2'd1), 4'(draw()));
+    listed_fills.delete();
+    listing_fills = 1'b1;
+    send(channel, read_of(line));
+    waited = 0;
+    do begin
+      @(negedge clk);
+      if (++waited > 400) begin
+        fail("the fill was not answered");
+      end
+    end while (!fill_rsp_valid);
+    length = 1 + int'(draw() % 3);
+    core_reset_now(length);
+    check_window(length);
+    wait_started();
+    send(channel, read_of(line));
+    drain();
+    listing_fills = 1'b0;
+    if (listed_fills.size() != 2) begin
+      fail($sformatf("%0d fill reads for line %h, so the response offered as rst_n fell was taken", listed_fills.size(),
+                     line[33:11]));
+    end
+  endtask
+
+  // A core reset falls while refresh_ack is high
+  task automatic reset_at_refresh_ack(int channel);
+    int waited;
+    int length;
+    begin_phase($sformatf("core reset while refresh_ack of channel %0d is high", channel));
+    if (channel == 0) begin
+      lane[0].refresher.ordered = 1;
+    end else begin
+      lane[1].refresher.ordered = 1;
+    end
+    waited = 0;
+    do begin
+      @(negedge clk);
+      if (++waited > 400) begin
+        fail("the refresh was not acknowledged");
+      end
+    end while (!refresh_ack[channel]);
+    length = 1 + int'(draw() % 3);
+    core_reset_now(length);
+    check_window(length);
+    wait_started();
+  endtask
+
+  task automatic test_reset_edges();
+    real points [5] = '{0.04, 0.3, 0.5, 0.7, 0.96};
+    real fall;
+    real rise;
+    spread_pools();
+    begin_phase("metadata warm-up");
+    warm_pools();
+    write_permille = 300;
+    cleared_permille = 100;
+    set_gap(100);
+    memory.latency = 6;
+    memory.latency_spread = 20;
+    memory.ready_permille = 700;
+    judging_resets = 1'b1;
+
+    for (int length = 1; length <= 6; length++) begin
+      for (int round = 0; round < 4; round++) begin
+        fall = points[(length + 2 * round) % 5];
+        rise = points[(3 * length + round) % 5];
+        begin_phase($sformatf("core reset of %0d cycles in traffic, rst_n falling %0.2f and rising %0.2f cycles after edges",
+                              length, fall, rise));
+        fork
+          random_traffic_both(100000);
+          begin
+            repeat (40 + draw() % 40) @(posedge clk);
+            traffic_stop = 1'b1;
+            core_reset_at(length, fall, rise);
+            traffic_stop = 1'b0;
+          end
+        join
+        check_window(length);
+        access_after_reset();
+      end
+    end
+
+    drain();
+    memory.latency = 8;
+    memory.latency_spread = 0;
+    memory.ready_permille = 1000;
+    for (int channel = 0; channel < 2; channel++) begin
+      reset_at_fill_response(channel);
+      reset_at_refresh_ack(channel);
+    end
+
+    for (int length = 2; length <= 5; length += 3) begin
+      begin_phase($sformatf("cold reset of %0d cycles in traffic", length));
+      fork
+        random_traffic_both(100000);
+        begin
+          repeat (60) @(posedge clk);
+          both_resets(length);
+        end
+      join
+      check_window(length);
+      access_after_reset();
+    end
+    judging_resets = 1'b0;
+    random_traffic_both(200);
+  endtask
+
+  // Pulses of rst_n that no clock edge sees
+  // Both channels run row-hit streams with completions due, L2 offers a
+  // request on each port, and a fill read waits in the fill request port
+  // while the fill agent holds fill_req_ready low. The pulse resets L2 and
+  // the fill agent, which raises fill_req_ready at the first edge after it.
+  // With clk stopped, the pulse comes a cycle after the last edge and clk
+  // starts again 2 ns after the pulse, so the edges keep their numbers.
+  logic [22:0] pulse_pages [2][4];
+
+  function automatic void clear_kept_lines();
+    for (int channel = 0; channel < 2; channel++) begin
+      keep_lines[channel].delete();
+      keep_listed[channel].delete();
+      keep_open[channel].delete();
+      kept_count[channel].delete();
+      kept_order[channel].delete();
+      keep_write_line[channel].delete();
+      keep_read_line[channel].delete();
+    end
+  endfunction
+
+  task automatic write_pulse_lines(int count);
+    logic [33:0] line;
+    for (int channel = 0; channel < 2; channel++) begin
+      for (int index = 0; index < count; index++) begin
+        line = line_address(pulse_pages[channel][int'(draw() % 4)], 4'(draw()));
+        keep_write(channel, line, fresh_count(channel, line));
+      end
+    end
+  endtask
+
+  task automatic reset_pulse(int number, int fall_ps, int width_ps, logic stop_clock);
+    int          fill_channel;
+    int          waited;
+    logic        ready_to_pulse;
+    string       origin;
+    fill_channel = number % 2;
+    origin = stop_clock ? "the first edge that clk skips" : "an edge";
+    begin_phase($sformatf("pulse of rst_n %0d ps after %s for %0d ps, a fill read of channel %0d waiting",
+                          fall_ps, origin, width_ps, fill_channel));
+    fork
+      row_hit_stream(0);
+      row_hit_stream(1);
+      begin
+        write_pulse_lines(3);
+        repeat (100) @(posedge clk);
+
+        // Writes in the last cycles before the pulse, some of them lost
+        memory.ready_low = 1'b1;
+        send(fill_channel, read_of(line_address(make_page(5'd0, 14'h600 + 14'(16 * number), 2'd2, 2'(fill_channel)),
+                                                4'(draw()))));
+        write_pulse_lines(2);
+        repeat (int'(draw() % 80)) @(posedge clk);
+
+        // The edge before the pulse
+        waited = 0;
+        do begin
+          @(posedge clk);
+          #0.1;
+          ready_to_pulse = fill_req_valid === 1'b1 && fill_req_write === 1'b0 && fill_req_ready === 1'b0
+                        && req_valid === 2'b11 && outstanding(0) >= 2 && outstanding(1) >= 2;
+          if (++waited > 300) begin
+            fail($sformatf({"no cycle with a fill read waiting and both channels busy (fill_req_valid %b, write %b,",
+                            " l2_req_valid %b, %0d and %0d requests outstanding)"}, fill_req_valid, fill_req_write,
+                           req_valid, outstanding(0), outstanding(1)));
+          end
+        end while (!ready_to_pulse);
+        $display("cycle %0d: %0d and %0d requests outstanding, fill read of line %h waiting", cycle, outstanding(0),
+                 outstanding(1), fill_req_addr);
+
+        if (stop_clock) begin
+          clock_stopped = 1'b1;
+          #(2.0 * clk_half);
+        end
+        #((fall_ps - 100) / 1000.0);
+        rst_n = 1'b0;
+        memory.ready_low = 1'b0;
+        forget_open_writes("pulse of rst_n");
+        #(width_ps / 1000.0);
+        rst_n = 1'b1;
+        if (stop_clock) begin
+          #2.0;
+          clock_stopped = 1'b0;
+        end
+        check_window(0);
+        repeat (150) @(posedge clk);
+        traffic_stop = 1'b1;
+      end
+    join
+    traffic_stop = 1'b0;
+    drain();
+  endtask
+
+  task automatic test_reset_pulse();
+    int in_cycle [6][2] = '{'{200, 100}, '{350, 400}, '{600, 250}, '{480, 100}, '{250, 300}, '{550, 400}};
+    int stopped [2][2] = '{'{300, 200}, '{500, 400}};
+    int written_banks [4] = '{1, 6, 11, 12};
+    for (int channel = 0; channel < 2; channel++) begin
+      pool[channel].delete();
+      for (int bank_index = 0; bank_index < 16; bank_index++) begin
+        pool[channel].push_back(bank_page(bank_index, 80 + 16 * bank_index + channel));
+      end
+      foreach (written_banks[page]) begin
+        pulse_pages[channel][page] = pool[channel][written_banks[page]];
+      end
+    end
+    begin_phase("metadata warm-up");
+    warm_pools();
+    set_gap(0);
+    memory.latency = 8;
+    memory.latency_spread = 0;
+    memory.ready_permille = 1000;
+    memory.reset_at_fall = 1'b1;
+    clear_kept_lines();
+    keep_watch = 1'b1;
+    judging_resets = 1'b1;
+
+    foreach (in_cycle[index]) begin
+      reset_pulse(index, in_cycle[index][0], in_cycle[index][1], 1'b0);
+      read_kept_lines($sformatf("after pulse %0d", index + 1), 1'b0);
+    end
+    foreach (stopped[index]) begin
+      reset_pulse(6 + index, stopped[index][0], stopped[index][1], 1'b1);
+      read_kept_lines($sformatf("after pulse %0d", 7 + index), 1'b0);
+    end
+
+    judging_resets = 1'b0;
+    keep_watch = 1'b0;
+    memory.reset_at_fall = 1'b0;
+  endtask
+
   // Acceptance rate over a steady stretch of a write stream
   function automatic int unsigned accept_rate(int channel);
     int     first;
@@ -2664,7 +3082,7 @@ module kauri_sched_tb;
     port_command_t older;
     logic [9:0]    id;
     for (int channel = 0; channel < 2; channel++) begin
-      if (!rst_n) begin
+      if (!edge_rst_n) begin
         recent_commands[channel].delete();
       end else begin
         current.valid = cmd_valid[channel];
@@ -3225,6 +3643,8 @@ module kauri_sched_tb;
         "fill_order":    test_fill_order();
         "resets":        test_resets();
         "reset_keeps_writes": test_reset_keeps_writes();
+        "reset_edges":   test_reset_edges();
+        "reset_pulse":   test_reset_pulse();
         "write_rate":    test_write_rate();
         "age_limit":     test_age_limit();
         "replay_order":  test_replay_order();
@@ -3237,6 +3657,9 @@ module kauri_sched_tb;
     final_report();
     if (mismatches != 0) begin
       fail($sformatf("design and model differed in %0d cycles", mismatches));
+    end
+    if (port_faults != 0) begin
+      fail($sformatf("%0d faults at the core ports around resets", port_faults));
     end
     repeat (2) @(posedge clk);
     if (!failed) begin

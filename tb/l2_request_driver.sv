@@ -59,6 +59,12 @@ module l2_request_driver
     bursts = '0;
   end
 
+  // L2 drops its requests as rst_n falls, also for a pulse that no clock edge sees
+  always @(negedge rst_n) begin
+    pending.delete();
+    valid <= 1'b0;
+  end
+
   always @(posedge clk) begin
     logic taken;
     taken = valid && ready;

@@ -38,6 +38,11 @@ module metadata_memory_agent
   int unsigned ready_permille = 1000;
   logic        ready_low = 1'b0;
 
+  // Set for an agent whose flops clear as rst_n falls, which a pulse that no
+  // clock edge sees also resets. Clear, the agent resets at edges and can
+  // still take a write-back at the first edge of a reset.
+  logic        reset_at_fall = 1'b0;
+
   // A fill of this channel and line is held back, and every later response with it
   logic        hold_valid = 1'b0;
   logic [23:0] hold_line = '0;
@@ -80,6 +85,15 @@ module metadata_memory_agent
     fill_rsp_valid = 1'b0;
     fill_rsp_tag   = '0;
     fill_rsp_data  = '0;
+  end
+
+  always @(negedge rst_n) begin
+    if (reset_at_fall) begin
+      responses.delete();
+      tags_open = 8'd0;
+      fill_req_ready <= 1'b0;
+      fill_rsp_valid <= 1'b0;
+    end
   end
 
   always @(posedge clk) begin

@@ -121,7 +121,7 @@ names another run.
 | One column command per channel per cycle (row-hit reads across bank groups) | 1000 permille | 1000 permille with the mode bit set | sign-off `bench`, runs/21; CI | met |
 | Hit read to first command within 5 cycles | 5 cycles | 5 cycles with the mode bit set | sign-off `bench`, runs/21; CI | met |
 | Writes in one 2 KB page / alternating pages | 1000 / 500 permille | 1000 / 500 permille | sign-off `bench`, runs/21; CI | met (rates stated in the specification) |
-| A completed write survives a core reset alone; ready within 64 cycles of it, 300 after a cold reset | `test=reset_keeps_writes` passes; ready rose 8 to 28 cycles after each core reset alone (runs/20) | passes on the ECO bench, with the mode bit clear and set | sign-off `bench`, runs/21; CI | met |
+| A completed write survives a core reset alone; ready within 64 cycles of it, 300 after a cold reset or after a core reset alone that comes before the walk of a cold reset has ended | `test=reset_keeps_writes` passes; ready rose 8 to 28 cycles after each core reset alone (runs/20) | passes on the ECO bench, with the mode bit clear and set | sign-off `bench`, runs/21; CI | met |
 | Outline about 1.3:1 at 52% starting utilization | die 221.08 x 171.18 um (1.291), 37,844 um2 against the lock's 38,300; 52.3% at the start | the same outline (frozen) | sign-off `goals`; `make targets`, runs/21 | met |
 | SLVT at most 32% of cells | 22.5% of 76,658 cells after the flavour fixes | not measured | `make targets`, runs/21 | met (base) |
 | Signal routing on M1 to M7 | no router violation after iteration 7 of the route; the routing check passes | no router violation after the second round; the routing check passes | sign-off `routing`, runs/21 | met |
