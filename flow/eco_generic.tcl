@@ -21,6 +21,9 @@ foreach unit $::env(SYNTH_KEEP) {
         setattr -mod -set keep_hierarchy 1 $module
     }
 }
+# The port gates stay apart, as in flow/synth.tcl, so that the generic
+# netlist keeps the base's registers by name.
+setattr -set keep 1 {t:$adff}
 flatten
 synth -top $design -run fine: -noabc
 opt -purge

@@ -73,3 +73,7 @@ droute_21,21_shift_constraints_eco_pins.rst,7a01cac,24,detailed route (unbounded
 fix_21,21_shift_constraints_eco_pins.rst,7a01cac,24,post-route fixes by threshold-voltage swap (745 setup / 29 slew / 5 hold swaps),71507,,-0.0820,-9.4979,,0.0004,,0 router violations,,,
 signoff_21,21_shift_constraints_eco_pins.rst,8049ab4 (layout of 7a01cac's build; the tree stage of 8049ab4 writes the same database),24,whole sign-off run of the base (SIGNOFF FAIL: slack on func setup and two stale shift rows; drc and electrical open; 25 passed),71486,,-0.0820,-9.244,-0.0820,+0.00040,0,6 DRC markers in the kit's macro abstracts; routing and LVS clean,37844,,
 signoff_eco_21,21_shift_constraints_eco_pins.rst,8049ab4 (ECO layout on the base of runs/21; ECO flow of 6ddb9aa),24,whole sign-off run of the ECO revision (SIGNOFF FAIL: slack on func setup and PHY output; routing and LVS only on stale pending rows; drc and electrical open; 24 passed),,,-0.4401,-38.81,-0.4401,+0.00033,0,6 DRC markers in the kit's macro abstracts; routing and LVS clean,,,
+groute_22,22_core_port_gates.rst,21b2f90 (core port gates; laid out from synthesis),24,global route,72069,,-0.0767,-5.4073,-0.0161,0.0050,0,not routed,,,
+droute_22,22_core_port_gates.rst,21b2f90,24,detailed route (unbounded; converged; 10840 s and 36.0 GB on 10 threads),72069,,-0.0831,-12.1572,,-0.0054,0,38920 / 8883 / 7869 / ... / 4 / 4 / 0 router violations,,,
+fix_22,22_core_port_gates.rst,21b2f90,24,post-route fixes by threshold-voltage swap (700 setup / 21 slew / 17 hold swaps),72069,,-0.0831,-8.4223,,-0.0011,,0 router violations,,,
+signoff_22,22_core_port_gates.rst,21b2f90,24,whole sign-off run of the base (SIGNOFF FAIL: slack on func setup and FF hold; drc M4.W.5 and M4.S.2; electrical open; 25 passed),72048,,-0.0822,-8.188,-0.0822,-0.00114,0,4 M4.W.5 and 14 M4.S.2 markers; routing and LVS clean,37899,,

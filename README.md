@@ -23,7 +23,34 @@ the east edge. `doc/layout.png` is written by `scripts/route_image.py`.
 
 ## Status
 
-The layouts of both revisions are of commit 260b966's RTL, in which a core
+Figures of this commit's layout come from runs/22, at commit 21b2f90. Its
+RTL closes every core port from the fall of `rst_n` to the edge at which the
+core logic leaves its reset (specification, Clocks and resets). `make finish
+gds views` at 21b2f90 laid the base out from synthesis, and `signoff run
+signoff/kauri_sched.toml --record` on that build read **SIGNOFF FAIL**, 25
+checks passed (`signoff/excerpt.md`):
+- Failed: setup at SS in `func` -82.2 ps on 403 of 21,888 endpoints (TNS
+  -8.19 ns), worst the input `phy1_blocked` into the command-selection loop,
+  against -82.0 ps in runs/21 and -67.3 ps in runs/18 (the base before the
+  core-reset change); hold at FF -1.14 ps on 3 endpoints into a tag macro;
+  DRC, 4 `M4.W.5` markers at the south edge and 14 `M4.S.2` markers where
+  runs/21 had 6, not yet read out. Open: 39 pins over slew at SS, one pin
+  over capacitance at FF. The outputs' reset gating meets, +15.7 ps
+  (`output_setup/func/SS`, +8.7 ps in runs/21).
+- The ECO revision has **not** been made again on this base: its layout
+  stage stopped at the patch, whose generic netlist had merged the port
+  gates (mended in `flow/eco_generic.tcl`, not yet run). Its RTL and bench
+  at 21b2f90 pass (bench, coverage, mutants); its layout figures below,
+  -440.1 ps with `phy1_cmd_bank[1]` at -59.2 ps against -341.7 ps in
+  runs/18, are of runs/21 on the earlier RTL.
+- Not run on this layout: `make scan-sim`, `make clock-tree`, `make
+  targets`; `make xprop-sim` passes. The layout picture is of runs/21.
+
+Everything below in this section, the stage table excepted, and the targets
+table give the runs/21 layout of the earlier RTL, unless a row names
+runs/22. **Neither revision is signed off.**
+
+Earlier layout (runs/21): The layouts of both revisions are of commit 260b966's RTL, in which a core
 reset alone keeps the metadata cache and only a cold reset (with `presetn`
 also low) clears it (specification, Clocks and resets). The base keeps the
 synthesis and placement of runs/20 and was laid out again from the tree with
@@ -95,15 +122,15 @@ layout patch has not been found within the 400-cell budget (runs/18).
 Figures by stage, at SS in `func` (placement and tree on placement
 parasitics, global route on its own, the route on its extraction):
 
-| Stage | Third pass (runs/09, runs/11) | Fourth pass, abutted macros (runs/12, runs/13) | Fourth pass, spaced macros (runs/14 to runs/16) | Clean rebuild, slew margin (runs/17) | Core-reset RTL (runs/20) | Core-reset RTL, tree again (runs/21) |
-|---|---|---|---|---|---|---|
-| detailed placement, WNS / loop | -7.2 ps / -3.3 ps | -0.5 ps (a port budget) / +54.4 ps | -1.1 ps / +58.0 ps | -1.1 ps / +58.0 ps | -11.5 ps (`phy0_blocked` input) / +55.6 ps | -11.5 ps / +55.6 ps (the placement of runs/20) |
-| clock tree after repair, WNS / TNS / loop / hold | -41.2 ps / -8.5 ns / -31.9 ps / +4.1 ps | -44.1 ps / -2.5 ns / -0.9 ps / +4.8 ps | -48.9 ps / -2.1 ns / +9.6 ps / +5.0 ps | -48.9 ps / -2.1 ns / +9.6 ps / +5.0 ps | -55.7 ps / -2.5 ns / +10.8 ps / +5.0 ps | -55.7 ps / -2.5 ns / +10.8 ps / +5.0 ps |
-| loop skew after the tree (`scripts/clock_tree_report.tcl`, limit 20 ps) | not measured | 70.7 ps | 53.0 ps | not measured; 45.8 ps on the final route | not measured; 222.4 ps on the final route, into a clock gate's clock pin | not measured; see the targets table |
-| global route after repair, WNS / TNS / loop / hold | -113.4 ps / -62.5 ns / -75.1 ps / +4.9 ps | -62.9 ps / -5.9 ns / -33.3 ps / +5.0 ps | -43.0 ps / -3.6 ns / -18.0 ps / +5.0 ps | -46.3 ps / -3.3 ns / -21.7 ps / +5.0 ps | -45.0 ps / -4.4 ns / -24.6 ps / +5.0 ps | -43.6 ps / -4.3 ns / -35.3 ps / +5.0 ps |
-| global route overflow, adjustment on M2 / M3 / M4 / above | none at 0.15 flat | none at 0.45 / 0.35 / 0.25 / 0.15 | none at 0.45 / 0.35 / 0.25 / 0.15 | none at 0.45 / 0.35 / 0.25 / 0.15 | none at 0.45 / 0.35 / 0.25 / 0.15 | none at 0.45 / 0.35 / 0.25 / 0.15 |
-| detailed route, violations after iterations 0 / 1 / 2 / 3 / 4 / last | 76,200 / 32,218 / 31,570 / stopped | 38,080 / 7,796 / 6,775 / 198 / 9 / 4 | 38,895 / 8,157 / 7,124 / 199 / 19 / 0 after iteration 7 | 38,985 / 8,432 / 6,921 / 292 / 8 / 0 after iteration 5 | 39,926 / 8,359 / 6,795 / 328 / 4 / 0 after iteration 5 | 40,244 / 8,284 / 7,104 / 260 / 4 / 0 after iteration 7 |
-| routed, before / after the flavour fixes: WNS / TNS / hold / pins over slew at SS | | | -84.9 ps / -10.35 ns / -0.46 ps / 1,432 (runs/15); -65.6 ps / -5.17 ns / +0.3 ps / 396 (runs/16) | -71.5 ps / -9.58 ns / -1.3 ps / 177; -67.3 ps / -6.14 ns / 0.0 ps / 36 | -64.3 ps / -14.06 ns / -0.1 ps / 186; -64.4 ps / -9.42 ns / +0.7 ps / 39 | -81.8 ps / -15.80 ns / -4.8 ps / 207; -82.0 ps / -9.50 ns / +0.4 ps / 74 |
+| Stage | Third pass (runs/09, runs/11) | Fourth pass, abutted macros (runs/12, runs/13) | Fourth pass, spaced macros (runs/14 to runs/16) | Clean rebuild, slew margin (runs/17) | Core-reset RTL (runs/20) | Core-reset RTL, tree again (runs/21) | Core port gates, from synthesis (runs/22) |
+|---|---|---|---|---|---|---|---|
+| detailed placement, WNS / loop | -7.2 ps / -3.3 ps | -0.5 ps (a port budget) / +54.4 ps | -1.1 ps / +58.0 ps | -1.1 ps / +58.0 ps | -11.5 ps (`phy0_blocked` input) / +55.6 ps | -11.5 ps / +55.6 ps (the placement of runs/20) | +6.3 ps / +41.3 ps |
+| clock tree after repair, WNS / TNS / loop / hold | -41.2 ps / -8.5 ns / -31.9 ps / +4.1 ps | -44.1 ps / -2.5 ns / -0.9 ps / +4.8 ps | -48.9 ps / -2.1 ns / +9.6 ps / +5.0 ps | -48.9 ps / -2.1 ns / +9.6 ps / +5.0 ps | -55.7 ps / -2.5 ns / +10.8 ps / +5.0 ps | -55.7 ps / -2.5 ns / +10.8 ps / +5.0 ps | -29.6 ps / -2.1 ns / +25.3 ps / +5.0 ps |
+| loop skew after the tree (`scripts/clock_tree_report.tcl`, limit 20 ps) | not measured | 70.7 ps | 53.0 ps | not measured; 45.8 ps on the final route | not measured; 222.4 ps on the final route, into a clock gate's clock pin | not measured; see the targets table | not measured |
+| global route after repair, WNS / TNS / loop / hold | -113.4 ps / -62.5 ns / -75.1 ps / +4.9 ps | -62.9 ps / -5.9 ns / -33.3 ps / +5.0 ps | -43.0 ps / -3.6 ns / -18.0 ps / +5.0 ps | -46.3 ps / -3.3 ns / -21.7 ps / +5.0 ps | -45.0 ps / -4.4 ns / -24.6 ps / +5.0 ps | -43.6 ps / -4.3 ns / -35.3 ps / +5.0 ps | -76.7 ps / -5.4 ns / -16.1 ps / +5.0 ps |
+| global route overflow, adjustment on M2 / M3 / M4 / above | none at 0.15 flat | none at 0.45 / 0.35 / 0.25 / 0.15 | none at 0.45 / 0.35 / 0.25 / 0.15 | none at 0.45 / 0.35 / 0.25 / 0.15 | none at 0.45 / 0.35 / 0.25 / 0.15 | none at 0.45 / 0.35 / 0.25 / 0.15 | none at 0.45 / 0.35 / 0.25 / 0.15 |
+| detailed route, violations after iterations 0 / 1 / 2 / 3 / 4 / last | 76,200 / 32,218 / 31,570 / stopped | 38,080 / 7,796 / 6,775 / 198 / 9 / 4 | 38,895 / 8,157 / 7,124 / 199 / 19 / 0 after iteration 7 | 38,985 / 8,432 / 6,921 / 292 / 8 / 0 after iteration 5 | 39,926 / 8,359 / 6,795 / 328 / 4 / 0 after iteration 5 | 40,244 / 8,284 / 7,104 / 260 / 4 / 0 after iteration 7 | 38,920 / 8,883 / 7,869 / ... / 4 / 0 after the last |
+| routed, before / after the flavour fixes: WNS / TNS / hold / pins over slew at SS | | | -84.9 ps / -10.35 ns / -0.46 ps / 1,432 (runs/15); -65.6 ps / -5.17 ns / +0.3 ps / 396 (runs/16) | -71.5 ps / -9.58 ns / -1.3 ps / 177; -67.3 ps / -6.14 ns / 0.0 ps / 36 | -64.3 ps / -14.06 ns / -0.1 ps / 186; -64.4 ps / -9.42 ns / +0.7 ps / 39 | -81.8 ps / -15.80 ns / -4.8 ps / 207; -82.0 ps / -9.50 ns / +0.4 ps / 74 | -83.1 ps / -12.16 ns / -5.4 ps / 149; -83.1 ps / -8.42 ns / -1.1 ps / 39 |
 
 Figures below come from the sign-off runs of runs/21 at commit 8049ab4 on
 the build of the base at commit 7a01cac and its ECO layout, unless the row
@@ -179,10 +206,12 @@ Known weaknesses:
   run on the layouts of runs/20 and runs/21.
 - The torn reset edge that review row R19 fixes is shown by reasoning only:
   no simulation lets a reset fall inside a cycle at a gate-level delay.
-- In the two or three cycles between the fall of `rst_n` and the core
-  logic's reset, the logic can take an L2 request or a fill response
-  internally while the ports are already gated. No effect past the reset was
-  found, but no test checks it; the model takes none.
+- The reset runs (`test=reset_edges`, `test=reset_pulse`) let `rst_n` fall
+  and rise at points inside a cycle and in pulses that no edge of `clk`
+  sees, in simulation without cell delays. No run of the project judges a pulse shorter
+  than the clear of the port gates' and synchronizer's flops needs, and the
+  sign-off's bench runs them at `QUEUE_DEPTH` 24 only (depth 48 passed on
+  a scratch build, runs/22).
 - The bench exercises writes that were in flight at a core reset only on
   scratch lines, where it accepts any count that the lost writes could have
   left; no checked line lost a write in flight in any run.
