@@ -116,7 +116,9 @@ What failed and what was not run
       eco_patch: base endpoints missing from the ECO netlist: [('register', 'l2_gate0.sync_stage[0]'), ...]
 
   The generic script now keeps the gates' flops as the synthesis script
-  does; the ECO stage has not been run again with it, so its layout, its
+  does. Run again with it, the patch step matched the base's registers and
+  had reached its fourth round (7 patch points, 314 gates, none differing)
+  after 1,057 s when the session's runs ended; so the ECO layout, its
   sign-off, ``make eco-budget`` and ``make eco-scan-sim`` on this base are
   open. The ECO revision's RTL and bench at 21b2f90 pass (see above).
 - The own checks ``scan-sim``, ``clock-tree`` and ``targets`` were not run on
