@@ -240,15 +240,15 @@ copy of their words. L2 must treat every request that has not completed when
 ``rst_n`` falls as lost, and write such a line again before it reads it. A
 write that has completed stays in force, because a core reset alone keeps the
 metadata cache. Every ``ready`` and ``valid`` output of the core domain drops
-as soon as ``rst_n`` falls, except that ``fill_req_valid`` stays high for a
-write-back until the core logic's reset acts, two or three cycles later. A
-fill read is withdrawn at once. No output of the core domain rises again
-before the edge at which the logic leaves its reset, three edges after the
-synchronizer releases, so a pulse of ``rst_n`` that no edge of ``clk`` sees
-resets the block like a longer one. ``ready`` returns within 64 cycles of
-``clk`` after the later of the two releases, or within 300 after a cold reset,
-which walks the tag rows, or after a core reset alone that comes before the
-walk of a cold reset has ended.
+as soon as ``rst_n`` falls, except that ``fill_req_valid`` can be high for a
+write-back, also one loaded after the fall, until the core logic's reset acts,
+two or three cycles later. A fill read is withdrawn at once. No other output
+of the core domain rises again before the edge at which the logic leaves its
+reset, three edges after the synchronizer releases, so a pulse of ``rst_n``
+that no edge of ``clk`` sees resets the block like a longer one. ``ready``
+returns within 64 cycles of ``clk`` after the later of the two releases, or
+within 300 after a cold reset, which walks the tag rows, or after a core reset
+alone that comes before the walk of a cold reset has ended.
 
 PHY
 ---

@@ -3,11 +3,12 @@ Kauri-SCHED interface
 
 This is what an agent at the ports of ``kauri_sched`` sees. Every output is
 registered. Every output except ``apb_prdata`` drops as soon as its domain's
-reset input falls, with one exception: the fill request port keeps offering a
-write-back until the core logic's own reset acts, two or three cycles of
-``clk`` after ``rst_n`` falls, and at power-up it can show a write-back of any
-value until then. The outputs of the core domain stay low until the edge at
-which the core logic leaves its reset. While ``presetn`` is low,
+reset input falls, with one exception: the fill request port can offer a
+write-back, also one loaded after ``rst_n`` falls, until the core logic's own
+reset acts, two or three cycles of ``clk`` after ``rst_n`` falls, and at
+power-up it can show a write-back of any value until then. Apart from that
+write-back, the outputs of the core domain stay low until the edge at which
+the core logic leaves its reset. While ``presetn`` is low,
 ``apb_prdata`` can hold any value until the first edge of ``pclk``. Every
 field of an output port is zero in a cycle in which its ``valid`` is low
 (``phyN_cmd_id`` has its own rule), so the ports can be compared cycle by

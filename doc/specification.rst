@@ -62,9 +62,9 @@ the synchronizer releases at R2, the logic takes its reset at R3, R4 and R5,
 and the gates open at R5, so the first transfer can be at R6. While a gate is
 closed, every output of its group is zero and the logic sees no ``valid`` on
 the group's inputs, so the logic accepts a request or a fill response exactly
-when the port does. Nothing that the logic did
-between the fall of ``rst_n`` and its reset reaches a port, even for a pulse
-of ``rst_n`` that no edge of ``clk`` sees.
+when the port does. Nothing that the logic did between the fall of
+``rst_n`` and its reset reaches a port but a write-back (see below), even for
+a pulse of ``rst_n`` that no edge of ``clk`` sees.
 
 The fill request port holds back a fill read while the fill gate is closed,
 because the reset drops it. It holds back a write-back only while the logic
