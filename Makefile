@@ -161,8 +161,9 @@ include flow/checks.mk
 # Both revisions are rebuilt to GDS and their views, then every check of the
 # command and the project's own scripts runs on each. Each part runs even if
 # an earlier one failed, and the target fails if any did. Each run's figures
-# are added to runs/signoff.csv (--record).
-signoff: gds views eco-gds eco-views
+# are added to runs/signoff.csv (--record). The ECO revision's sign-off reads
+# the synthesis of its RTL (eco-synth), which its layout does not need.
+signoff: gds views eco-gds eco-views eco-synth
 	status=0; \
 	signoff run signoff/kauri_sched.toml -j $(THREADS) --record --out build/signoff/kauri_sched || status=1; \
 	$(MAKE) own-checks || status=1; \

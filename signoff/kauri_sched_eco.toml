@@ -32,12 +32,27 @@ sdc = ["constraints/kauri_sched_shift.sdc"]
 [frozen]
 start = "build/flow/final/kauri_sched.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-# From build/eco/flow/patch/patch.txt of runs/20: the register line and the
-# "removed" line. The sign-off fails a name here that matches no change, so
+# From build/eco/flow/patch/patch.txt of runs/22: the register line and the
+# "removed" lines. The sign-off fails a name here that matches no change, so
 # the list follows the patch.
 except = [
     "channel1.banks.holds_priority*",
-    "_78698_",
+    "_59819_",
+    "_59823_",
+    "_59824_",
+    "_59835_",
+    "_59836_",
+    "_59837_",
+    "_59839_",
+    "_59840_",
+    "_59881_",
+    "_59963_",
+    "_59964_",
+    "_59965_",
+    "_59966_",
+    "_60016_",
+    "rebuffer2363",
+    "rebuffer2371",
 ]
 reason = "the ECO revision's new register joins an existing clock leaf, and the base gates whose every load the patch took over are removed"
 
