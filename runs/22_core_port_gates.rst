@@ -101,27 +101,110 @@ of about 100 loads, and the ECO revision missed it at -59.2 ps on
 -67.3 ps in runs/18, with fewer failing endpoints (403 against 508) and less
 TNS (-8.19 against -9.24 ns). ``make xprop-sim`` at 21b2f90 passes.
 
-What failed and what was not run
---------------------------------
+Base, own checks and read-outs
+------------------------------
 
-- Hold at FF misses by 1.14 ps on three endpoints, new in this layout, and
-  the DRC check finds 4 ``M4.W.5`` markers at the south edge and 14
-  ``M4.S.2`` markers where runs/21 had six; none of these markers has been
-  read out yet.
-- The ECO revision was not made again on this base. ``make eco-gds
-  eco-views`` stopped in its patch step: the generic netlist of the ECO copy
-  (``flow/eco_generic.tcl``) merged the five port gates into one, so the
-  base's gate registers had no match in it::
+Own checks on the base layout, each with ``make -o`` naming the build's
+databases so that nothing was laid out again: ``make scan-sim`` passes
+(16 chains, no wrong or unknown bit); ``make targets`` passes (outline
+221.40 x 171.18 um, aspect 1.293, 52.4% at the start, SLVT 19.9% of 78,003
+cells, nothing above M7); ``make clock-tree`` fails on the loop skew,
+22.9 ps worst adverse on 937 loop paths, ``channel0.entry_other_ready[5]``
+to ``channel0.queue.entry_row_hit[17]``, against 20 ps (42.7 ps in
+runs/21); register spread 85.9 ps.
 
-      eco_patch: base endpoints missing from the ECO netlist: [('register', 'l2_gate0.sync_stage[0]'), ...]
+The base's remaining misses, read out on this layout:
 
-  The generic script now keeps the gates' flops as the synthesis script
-  does. Run again with it, the patch step matched the base's registers and
-  had reached its fourth round (7 patch points, 314 gates, none differing)
-  after 1,057 s when the session's runs ended; so the ECO layout, its
-  sign-off, ``make eco-budget`` and ``make eco-scan-sim`` on this base are
-  open. The ECO revision's RTL and bench at 21b2f90 pass (see above).
-- The own checks ``scan-sim``, ``clock-tree`` and ``targets`` were not run on
-  this layout, and the layout picture is still that of runs/21.
-- CI (``.ci/run`` on a clean clone of 21b2f90 with an empty HOME) passed in
-  2,154 s, run beside the base's detailed route.
+- The 4 ``M4.W.5`` markers are the unloaded read-data pins
+  ``rdata_out[17]`` and ``rdata_out[27]`` of channel 1's register file,
+  24 nm squares on M4 at its west edge (x 161.946 um). The finish stage
+  lengthens such pins with stubs (``flow/pin_stubs.tcl``) but found no room
+  for these two: the routed nets ``_41938_`` and ``_00360_`` end on M4 with
+  an M4-M5 via 55 nm from the macro edge on the same tracks, and the finish
+  log lists both.
+- All 14 ``M4.S.2`` markers lie at x 30.91 and 30.94 um, 24 and 48 nm
+  inside the west edge of channel 0's two west data macros, where the kit's
+  fakeram abstracts put read-data pins 24 nm from their M4 supply strips:
+  the same kind as the six markers of runs/16 to runs/21, in other sampled
+  windows.
+- The FF hold miss of -1.14 ps into ``wd_in[110]`` of channel 1's tag
+  macro: the fix stage read the same figure, and its second hold round found
+  no cell left to slow on those paths.
+
+With the pending rows updated to these read-outs, ``signoff run
+signoff/kauri_sched.toml -j 5 --record`` at aa74560 on the same build read::
+
+    SIGNOFF OPEN kauri_sched (not signed off): 25 passed; open: drc, slack, electrical
+
+with the figures of the run at 21b2f90 above.
+
+ECO revision
+------------
+
+``make eco-gds eco-views THREADS=10`` at 597d6bd (the ECO flow of 13aeab0,
+whose generic synthesis keeps the port gates' flops) on the base above:
+
+- Patch: 4 rounds, proved by ABC, 1,144 s; 168 cells added, one of them a
+  register (``channel1.banks.holds_priority``), 16 removed; the repair added
+  4 buffers, so the stage's budget count is 172 of 400. The whole ECO stage
+  took 1,482 s.
+- Route, in rounds from the placed database with the nets named by the last
+  round's markers released (``flow/eco_route_rounds.sh``): round 1 (3
+  iterations) ended on 216 violations, round 2 (224 nets released, 8
+  iterations) on 52, round 3 (247 released, 8 iterations) on 63, and round 4
+  (268 released, unbounded) on 0 after 29 iterations. Rounds 2 and 3 left
+  nearly all their markers, M2 shorts and end-of-line markers, in one spot
+  at x 40 to 50 um, y 20 to 27 um, where the legalizer had packed six OR4
+  and OR5 gates of the patch's OR tree over channel 0's activate flags into
+  former fill within 1.6 x 0.8 um. The route took 7,449 s and 19.1 GB; in
+  runs/21 a patch of 116 cells routed clean in its second round.
+- A trial of the ECO stage with two free sites kept on either side of each
+  patch and repair cell spread that cluster (153 cells padded), but its
+  route was stopped in its first round when the unpadded fourth round
+  ended clean, so whether padding routes in fewer rounds is open, and the
+  flow does not pad.
+- ``make eco-budget``: 172 added, 0 resized, 0 moved, 16 removed, pass
+  against 400. ``make eco-scan-sim``: 16 chains pass, with the new register
+  in its chain.
+
+A first ``signoff run signoff/kauri_sched_eco.toml -j 10 --record`` at
+766bdd6 could not run size, equiv and gatesim, since no synthesis of the ECO
+RTL existed (``make eco-gds`` needs only its generic netlist, and ``make
+signoff`` did not ask for ``eco-synth``); its frozen check failed on the
+list of removed cells, which still named the patch of runs/21; and slack
+failed on the base's hold miss, not yet on the ECO revision's pending list,
+and on the output-gating row, under which nothing failed any more. Its setup
+read -263.6 ps on 643 of 21,890 endpoints, 49 pins were over slew, and the
+DRC markers were the base's. It was stopped before its last checks. With
+``make eco-synth`` run, the exceptions taken from this patch's report and
+the pending rows updated (360cbb9), the whole run at 360cbb9::
+
+    SIGNOFF OPEN kauri_sched_eco (not signed off): 26 passed; open: drc, slack, electrical
+    open setup/func/SS: -0.26356 ns, channel0.entry_activate_ready[10] to
+         channel1.entry_other_ready[22]$_SDFF_PP0_/D; 643 of 21890 endpoints miss, by 28.15 ns in all
+    open hold/func/FF: -0.00114 ns, channel1.lookup/new_tag[59]$_SDFF_PP0_/QN to
+         channel1.lookup/tag_memory.memory/wd_in[110]; 3 of 21883 endpoints miss (shift the same)
+    open slew/func/SS: 49 pins over; worst _52640_/A2 0.417 ns (shift the same)
+    open capacitance/func/FF: 1 pins over; worst _46941_/Y 23.47 fF (shift the same)
+    open rule/M4.S.2: 14 and rule/M4.W.5: 4, the base's markers
+    pass output_setup/func/SS: 0.003332 ns, core_reset_held$_DFF_P_/QN to fill_req_write
+
+Frozen, routing and LVS pass; power 64.09 mW; the same four mutant
+survivors as the base. Setup of the ECO revision is -263.6 ps against
+-440.1 ps in runs/21 and -341.7 ps in runs/18, each with a patch of its
+own, on the same cross-channel candidate path. The outputs' reset gating,
+which the ECO revision missed by 59.2 ps on ``phy1_cmd_bank[1]`` in runs/21
+(-22.0 ps in runs/18), meets at +3.3 ps, worst ``core_reset_held`` to
+``fill_req_write``. The port gates give each group of outputs a gating flop
+of its own near its pins, where in runs/21 the synchronizer output fanned
+out to all of them through a tree of about 100 loads; that is the likely
+reason, not traced path by path. ``make gds views eco-gds eco-views
+eco-synth`` at 360cbb9 on this build finds every stage up to date.
+
+CI
+--
+
+``.ci/run`` on a clean clone of 21b2f90 with an empty ``HOME`` passed in
+2,154 s, run beside the base's detailed route. ``.ci/run`` on a clean clone of 360cbb9
+with an empty ``HOME`` passed in 2,176 s (function part 1,352 s, flow through
+placement 1,966 s, early check 208 s), beside the ECO sign-off on 10 cores.

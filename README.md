@@ -10,108 +10,82 @@ at 800 MHz with 12 SRAM macros.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the signal wires of the final route of runs/21, the
-base with the RTL in which a core reset alone keeps the metadata cache,
-laid out again from the tree with the shift constraints of commit 7a01cac:
-the converged detailed route with its threshold-voltage fixes and the stubs
-on unloaded macro pins, streamed from the GDS of that build. M2 blue, M3 red, M4 green, M5 amber, M6 purple and M7
-teal; the M8/M9 supply mesh is left out. The metadata macros fill the two
-north corners, the lookup logic and miss buffer lie between them, and the
-two channels' queues, ready flags, bank state and pick logic fill the south
-band above the PHY pins, with the APB registers and parameter crossing at
-the east edge. `doc/layout.png` is written by `scripts/route_image.py`.
+The picture shows the signal wires of the base's final route of runs/22,
+streamed from the GDS of that build: M2 blue, M3 red, M4 green, M5 amber, M6
+purple and M7 teal; the M8/M9 supply mesh is left out. The metadata macros
+fill the two north corners, the lookup logic and miss buffer lie between
+them, and the two channels' queues, ready flags, bank state and pick logic
+fill the south band above the PHY pins, with the APB registers and parameter
+crossing at the east edge. `doc/layout.png` is written by
+`scripts/route_image.py`.
 
 ## Status
 
-Figures of this commit's layout come from runs/22, at commit 21b2f90. Its
-RTL closes every core port from the fall of `rst_n` to the edge at which the
-core logic leaves its reset (specification, Clocks and resets). `make finish
-gds views` at 21b2f90 laid the base out from synthesis, and `signoff run
-signoff/kauri_sched.toml --record` on that build read **SIGNOFF FAIL**, 25
-checks passed (`signoff/excerpt.md`):
-- Failed: setup at SS in `func` -82.2 ps on 403 of 21,888 endpoints (TNS
-  -8.19 ns), worst the input `phy1_blocked` into the command-selection loop,
-  against -82.0 ps in runs/21 and -67.3 ps in runs/18 (the base before the
-  core-reset change); hold at FF -1.14 ps on 3 endpoints into a tag macro;
-  DRC, 4 `M4.W.5` markers at the south edge and 14 `M4.S.2` markers where
-  runs/21 had 6, not yet read out. Open: 39 pins over slew at SS, one pin
-  over capacitance at FF. The outputs' reset gating meets, +15.7 ps
-  (`output_setup/func/SS`, +8.7 ps in runs/21).
-- The ECO revision has **not** been made again on this base: its layout
-  stage stopped at the patch, whose generic netlist had merged the port
-  gates (mended in `flow/eco_generic.tcl`, not yet run). Its RTL and bench
-  at 21b2f90 pass (bench, coverage, mutants); its layout figures below,
-  -440.1 ps with `phy1_cmd_bank[1]` at -59.2 ps against -341.7 ps in
-  runs/18, are of runs/21 on the earlier RTL.
-- Not run on this layout: `make scan-sim`, `make clock-tree`, `make
-  targets`; `make xprop-sim` passes. The layout picture is of runs/21.
+**Neither revision is signed off.** The layouts of this commit are those of
+runs/22. Their RTL is that of commit 21b2f90, which closes every core port
+from the fall of `rst_n` to the edge at which the core logic leaves its reset
+(specification, Clocks and resets); the commits after it change documents,
+run records, pending rows, the ECO sign-off's list of removed cells, the
+prerequisites of `make signoff` and the ECO stage's generic synthesis only. On this build, `make gds views eco-gds eco-views eco-synth` at 360cbb9
+finds every stage up to date and runs none. `make finish gds
+views` at 21b2f90 laid the base out from synthesis, and `make eco-gds
+eco-views` at 597d6bd, with the ECO flow of 13aeab0, made the ECO revision
+on that base. The whole `signoff run` of the base with `--record` ran at
+aa74560 and that of the ECO revision at 360cbb9, both on this build
+(`signoff/excerpt.md`, `signoff/excerpt_eco.md`). The project's own checks
+and the ECO revision's budget and scan runs were run one by one with `make
+-o` naming the build's databases. A `make signoff` in one command has not
+been run on this build.
 
-Everything below in this section, the stage table excepted, and the targets
-table give the runs/21 layout of the earlier RTL, unless a row names
-runs/22. **Neither revision is signed off.**
-
-Earlier layout (runs/21): The layouts of both revisions are of commit 260b966's RTL, in which a core
-reset alone keeps the metadata cache and only a cold reset (with `presetn`
-also low) clears it (specification, Clocks and resets). The base keeps the
-synthesis and placement of runs/20 and was laid out again from the tree with
-the shift constraints that time `presetn` on both clocks (commit 7a01cac).
-Commit 8049ab4 bounds those paths instead of cutting them. The tree stage's
-shift step, replayed with that file on the build's input, wrote a database
-identical byte for byte to the build's. A `make` at 8049ab4 reruns the whole
-tree stage, since its input changed: the rerun wrote the same cells, places,
-connections and net attributes as the build, but 2,227 of its 44.5 million
-bytes differ (not traced), so `make` goes on to route again. That rerun was
-stopped at the global route, so the layout judged here is the build of
-commit 7a01cac, and `make` at this commit would lay out the base again from
-the tree. The ECO revision was made again on
-the new final database with the ECO flow of commit 6ddb9aa (runs/21). The
-figures below come from that run: the whole `signoff run` of each revision
-at commit 8049ab4 with `--record`, and the project's own checks and the ECO
-revision's budget and scan runs, run one by one with `make -o` on that
-build. A `make signoff` in one
-command has not been run on it. **Neither revision is signed off.**
-
-Release 1.0 (commit 992644c, runs/18) was the first commit at which one
-`make signoff` ran both revisions through every check; its layouts are of
-the earlier RTL, which discarded the cache on a core reset alone.
-
-Base revision (`signoff/kauri_sched.toml`), 25 checks passed:
+Base revision (`signoff/kauri_sched.toml`), **SIGNOFF OPEN**, 25 checks
+passed, every miss on `signoff/pending`:
 - Passed: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
-  structure, crossings, placement, macros, grid, routing, power (63.95 mW),
+  structure, crossings, placement, macros, grid, routing, power (64.09 mW),
   ir, lvs, corners, parasitics, clocks, sdc, constrained, exceptions, goals.
-  Hold is met at every corner in both modes (worst +0.40 ps), the PHY
-  outputs meet, and shift-mode setup and recovery from `presetn` now meet.
-- Failed, and listed in `signoff/pending`: setup at SS in `func` -82.0 ps
-  on 508 of 21,873 endpoints (TNS -9.24 ns), in the command-selection loop;
-  74 pins over the 320 ps slew at SS; one pin over its capacitance limit at
-  TT and FF (23.82 fF against 23.04 fF at FF). The run read SIGNOFF FAIL
-  because the two shift-mode rows of `signoff/pending` no longer had a miss
-  under them; they are removed.
-- Open: 6 `M4.S.2` markers inside the kit's fakeram abstracts (a read-data
-  pin 24 nm from a supply strip on its row; the top cannot mend it).
-- The project's own checks, each run with `make -o` naming the build's
-  databases so that `make` does not lay the base out again: scan shift
-  through all 16 chains, the four-state run and the targets pass (SLVT
-  22.5%); the loop skew check fails at 42.7 ps, register to register.
+  The outputs' reset gating meets at every corner, worst +15.7 ps at SS
+  (`output_setup/func/SS`, `core_reset_held` to `fill_req_write`; +8.7 ps in
+  runs/21). Shift-mode setup, recovery and removal meet.
+- Open (pending): setup at SS in `func` -82.2 ps on 403 of 21,888 endpoints
+  (TNS -8.19 ns), worst the input `phy1_blocked` into the command-selection
+  loop; hold at FF -1.14 ps on 3 endpoints into channel 1's tag macro, in
+  both modes, where the fix stage found no cell left to slow; 39 pins over
+  slew at SS; one pin over capacitance at FF; 4 `M4.W.5` markers at two
+  unloaded read-data pins of channel 1's register file that got no stub for
+  want of room; 14 `M4.S.2` markers inside the kit's fakeram abstracts, the
+  same kind as the six of earlier runs.
+- Own checks on this layout: scan shift through all 16 chains and the
+  targets (outline 221.40 x 171.18 um, 52.4% at the start, SLVT 19.9%)
+  pass; `make xprop-sim` at 21b2f90 passes; the loop skew check fails at
+  22.9 ps against 20 ps, register to register (42.7 ps in runs/21).
 
 ECO revision (`signoff/kauri_sched_eco.toml`, the shared four-activate
-window on the base's routed database), 24 checks passed:
+window on the base's routed database), **SIGNOFF
+OPEN**, 26 checks passed, every miss on `signoff/pending`:
 - Passed: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
-  structure, crossings, frozen, placement, macros, grid, power, ir, corners,
-  parasitics, clocks, sdc, constrained, exceptions, goals. The routing and
-  LVS checks find nothing on the layout and failed only on their pending
-  rows, which are removed: the ECO route now also redraws every base wire
-  that crosses a new cell's pins. Its bench runs with the mode bit set meet
-  the throughput and hit-latency goals. The patch adds 116 cells with one
-  register and removes one, and repair adds two buffers (118 added in the
-  ECO stage's budget count; `make eco-budget` on the final database: 118 of
-  400), and the scan shift runs through all 16 chains (`make eco-scan-sim`).
-  Hold is met at every corner in both modes.
-- Failed, and listed in `signoff/pending`: setup at SS in `func` -440.1 ps
-  on 755 endpoints (TNS -38.8 ns) on the cross-channel candidate path;
-  `phy1_cmd_bank[1]` -59.2 ps; 89 pins over slew at SS; the base's
-  capacitance pin.
-- Open: the same 6 `M4.S.2` markers.
+  structure, crossings, frozen, placement, macros, grid, routing, power
+  (64.09 mW), ir, lvs, corners, parasitics, clocks, sdc, constrained,
+  exceptions, goals. The outputs' reset gating now meets at every corner,
+  worst +3.3 ps at SS (`core_reset_held` to `fill_req_write`), where runs/21
+  missed it by 59.2 ps on `phy1_cmd_bank[1]`. Its bench runs with the mode
+  bit set meet the throughput and hit-latency goals. The patch adds 168
+  cells, one of them a register, and removes 16; repair adds 4 buffers
+  (`make eco-budget`: 172 of 400, none resized or moved), and the scan shift
+  runs through all 16 chains (`make eco-scan-sim`). The ECO route ended
+  without violations in its fourth round, and routing and LVS pass.
+- Open (pending): setup at SS in `func` -263.6 ps on 643 of 21,890
+  endpoints (TNS -28.15 ns), on the cross-channel candidate path,
+  `channel0.entry_activate_ready[10]` to `channel1.entry_other_ready[22]`;
+  the base's FF hold miss, capacitance pin and DRC markers; 49 pins over
+  slew at SS.
+
+Setup of both revisions beside the layouts before the core-reset change
+(whole sign-off runs, `func` at SS):
+
+| Layout | Base WNS | ECO revision WNS | ECO revision, worst output (`output_setup`, the reset gating of the outputs) |
+|---|---|---|---|
+| runs/18, the RTL that discarded the cache on a core reset alone | -67.3 ps | -341.7 ps | -22.0 ps |
+| runs/21, the core reset that keeps the cache | -82.0 ps | -440.1 ps | -59.2 ps |
+| runs/22, with the core port gates | -82.2 ps | -263.6 ps | +3.3 ps |
 
 The ECO revision's setup miss comes from its RTL, not from the layout. Its
 candidate flag is the OR of a channel's 24 registered activate flags, which
@@ -132,67 +106,70 @@ parasitics, global route on its own, the route on its extraction):
 | detailed route, violations after iterations 0 / 1 / 2 / 3 / 4 / last | 76,200 / 32,218 / 31,570 / stopped | 38,080 / 7,796 / 6,775 / 198 / 9 / 4 | 38,895 / 8,157 / 7,124 / 199 / 19 / 0 after iteration 7 | 38,985 / 8,432 / 6,921 / 292 / 8 / 0 after iteration 5 | 39,926 / 8,359 / 6,795 / 328 / 4 / 0 after iteration 5 | 40,244 / 8,284 / 7,104 / 260 / 4 / 0 after iteration 7 | 38,920 / 8,883 / 7,869 / ... / 4 / 0 after the last |
 | routed, before / after the flavour fixes: WNS / TNS / hold / pins over slew at SS | | | -84.9 ps / -10.35 ns / -0.46 ps / 1,432 (runs/15); -65.6 ps / -5.17 ns / +0.3 ps / 396 (runs/16) | -71.5 ps / -9.58 ns / -1.3 ps / 177; -67.3 ps / -6.14 ns / 0.0 ps / 36 | -64.3 ps / -14.06 ns / -0.1 ps / 186; -64.4 ps / -9.42 ns / +0.7 ps / 39 | -81.8 ps / -15.80 ns / -4.8 ps / 207; -82.0 ps / -9.50 ns / +0.4 ps / 74 | -83.1 ps / -12.16 ns / -5.4 ps / 149; -83.1 ps / -8.42 ns / -1.1 ps / 39 |
 
-Figures below come from the sign-off runs of runs/21 at commit 8049ab4 on
-the build of the base at commit 7a01cac and its ECO layout, unless the row
-names another run.
+Figures below come from the whole sign-off runs of runs/22 (base at aa74560,
+ECO revision at 360cbb9) on the build of 21b2f90 and its ECO layout, and
+from the own checks run on that build, unless the row names another run.
 
 | Target (specification) | Base revision | ECO revision | Run | State |
 |---|---|---|---|---|
-| Core clock 800 MHz at SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | `func` setup WNS -82.0 ps (508 of 21,873 endpoints, TNS -9.24 ns); PHY outputs met; `shift` met | -440.1 ps (755 endpoints, TNS -38.8 ns); `phy1_cmd_bank[1]` -59.2 ps; `shift` met | sign-off `slack`, runs/21 | open, both |
-| One-cycle command-selection loop | worst path `channel0.queue.entry_bank[1]` to `channel0.entry_access_ready[16]`, -82.0 ps; +10.8 ps after the tree, -35.3 ps at the global route | worst path `channel0.entry_activate_ready[15]` to `channel1.entry_other_ready[6]`, -440.1 ps, through the shared window's count | sign-off `slack`, runs/21 | open, both |
-| Hold 8 ps at SS and FF (uncertainty in the SDC) | met at every corner in both modes, worst +0.40 ps | met at every corner in both modes, worst +0.33 ps | sign-off `slack`, runs/21 | met |
-| Clock skew on the loop, at most 20 ps (loop budget) | 42.7 ps adverse, register to register; spread over all registers 145.3 ps, reported only | not measured | `make clock-tree`, runs/21 | open |
-| Clock slew | met | met | sign-off `clocks`, runs/21 | met |
-| Static IR drop at most 3% per rail | met | met | sign-off `ir`, runs/21 | met |
-| Power on the sustained workload at SS | 63.95 mW | 63.96 mW | sign-off `power`, runs/21 | reported |
-| One column command per channel per cycle (row-hit reads across bank groups) | 1000 permille | 1000 permille with the mode bit set | sign-off `bench`, runs/21; CI | met |
-| Hit read to first command within 5 cycles | 5 cycles | 5 cycles with the mode bit set | sign-off `bench`, runs/21; CI | met |
-| Writes in one 2 KB page / alternating pages | 1000 / 500 permille | 1000 / 500 permille | sign-off `bench`, runs/21; CI | met (rates stated in the specification) |
-| A completed write survives a core reset alone; ready within 64 cycles of it, 300 after a cold reset or after a core reset alone that comes before the walk of a cold reset has ended | `test=reset_keeps_writes` passes; ready rose 8 to 28 cycles after each core reset alone (runs/20) | passes on the ECO bench, with the mode bit clear and set | sign-off `bench`, runs/21; CI | met |
-| Outline about 1.3:1 at 52% starting utilization | die 221.08 x 171.18 um (1.291), 37,844 um2 against the lock's 38,300; 52.3% at the start | the same outline (frozen) | sign-off `goals`; `make targets`, runs/21 | met |
-| SLVT at most 32% of cells | 22.5% of 76,658 cells after the flavour fixes | not measured | `make targets`, runs/21 | met (base) |
-| Signal routing on M1 to M7 | no router violation after iteration 7 of the route; the routing check passes | no router violation after the second round; the routing check passes | sign-off `routing`, runs/21 | met |
-| About 50,000 cells, `QUEUE_DEPTH` 24 to 48 | 71,486 cells at synthesis at depth 24 | 71,860 at synthesis of the ECO RTL | sign-off `size`, runs/21 | open: 43% above the estimate, inside the 100,000 limit |
-| Slew and capacitance at most the Liberty's limits | 74 pins over slew at SS; 1 pin over capacitance at TT and FF | 89 pins over slew at SS; the same capacitance pin | sign-off `electrical`, runs/21 | open, both |
-| ECO: at most 400 cells added, resized or moved; macros, pins and clock tree unchanged | | 118 added, 0 resized, 0 moved, 1 removed; `frozen` passes | `make eco-budget`; sign-off `frozen`, runs/21 | met |
-| Scan: full, 15 chains on `clk`, one on `pclk` | shift simulation through every chain passes on the final netlist | passes, with the new register in its chain | `make scan-sim`; `make eco-scan-sim`, runs/21 | met |
-| No control output unknown after reset (four-state) | passes | not run on the ECO RTL | `make xprop-sim`, runs/21 | met (base) |
-| Bench, coverage and mutants | pass | pass | sign-off, runs/21; CI (base) | met |
-| Gate-level runs, equivalence, structure, crossings on the final netlist | pass | pass (equivalence against the resynthesized ECO RTL) | sign-off, runs/21 | met |
-| DRC and LVS | LVS passes; DRC 6 markers inside the kit's macro abstracts | LVS passes; the same 6 DRC markers | sign-off `drc`, `lvs`, runs/21 | open (DRC) |
-| Hand-off views | GDS, LEF, Liberty and SPEF for SS, TT and FF, netlist, SDC of each mode | the same | `make views`, `make eco-views`, runs/21 | built |
+| Core clock 800 MHz at SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | `func` setup WNS -82.2 ps (403 of 21,888 endpoints, TNS -8.19 ns); outputs met, +15.7 ps; `shift` met | -263.6 ps (643 endpoints, TNS -28.15 ns); outputs met, +3.3 ps; `shift` met | sign-off `slack`, runs/22 | open, both |
+| One-cycle command-selection loop | worst path the input `phy1_blocked` to `channel1.entry_access_ready[4]`, -82.2 ps; +25.3 ps after the tree, -16.1 ps at the global route | worst path `channel0.entry_activate_ready[10]` to `channel1.entry_other_ready[22]`, -263.6 ps, through the shared window's count | sign-off `slack`, runs/22 | open, both |
+| Hold 8 ps at SS and FF (uncertainty in the SDC) | met at SS and TT; -1.14 ps at FF on 3 endpoints into channel 1's tag macro, both modes | the base's -1.14 ps at FF on 3 endpoints; met at SS and TT | sign-off `slack`, runs/22 | open, both (1.14 ps) |
+| Clock skew on the loop, at most 20 ps (loop budget) | 22.9 ps adverse, register to register; spread over all registers 85.9 ps, reported only | not measured | `make clock-tree`, runs/22 | open |
+| Clock slew | met | met | sign-off `clocks`, runs/22 | met |
+| Static IR drop at most 3% per rail | met, 2.90% on VDD | met, 2.90% on VDD | sign-off `ir`, runs/22 | met |
+| Power on the sustained workload at SS | 64.09 mW | 64.09 mW | sign-off `power`, runs/22 | reported |
+| One column command per channel per cycle (row-hit reads across bank groups) | 1000 permille | 1000 permille with the mode bit set | sign-off `bench`, runs/22; CI | met |
+| Hit read to first command within 5 cycles | 5 cycles | 5 cycles with the mode bit set | sign-off `bench`, runs/22; CI | met |
+| Writes in one 2 KB page / alternating pages | 1000 / 500 permille | 1000 / 500 permille | sign-off `bench`, runs/22; CI | met (rates stated in the specification) |
+| A completed write survives a core reset alone; ready within 64 cycles of it, 300 after a cold reset or after a core reset alone that comes before the walk of a cold reset has ended | `test=reset_keeps_writes` passes; ready rose 8 to 28 cycles after each core reset alone (runs/20) | passes on the ECO bench, with the mode bit clear and set | sign-off `bench`, runs/22; CI | met |
+| No port ready or valid at an edge at which the core logic takes its reset, for every length of `rst_n` low, pulses that no edge sees included | `test=reset_edges` and `test=reset_pulse` pass | pass on the ECO bench | sign-off `bench`, runs/22; CI | met |
+| Outline about 1.3:1 at 52% starting utilization | die 221.40 x 171.18 um (1.293), 37,899 um2 against the lock's 38,300; 52.4% at the start | the same outline (frozen) | sign-off `goals`; `make targets`, runs/22 | met |
+| SLVT at most 32% of cells | 19.9% of 78,003 cells after the flavour fixes | not measured | `make targets`, runs/22 | met (base) |
+| Signal routing on M1 to M7 | no router violation after the route converged; the routing check passes | no router violation after the fourth round; the routing check passes | sign-off `routing`, runs/22 | met |
+| About 50,000 cells, `QUEUE_DEPTH` 24 to 48 | 72,048 cells at synthesis at depth 24 | 71,602 at synthesis of the ECO RTL | sign-off `size`, runs/22 | open: 44% above the estimate, inside the 100,000 limit |
+| Slew and capacitance at most the Liberty's limits | 39 pins over slew at SS; 1 pin over capacitance at FF | 49 pins over slew at SS; the base's capacitance pin | sign-off `electrical`, runs/22 | open, both |
+| ECO: at most 400 cells added, resized or moved; macros, pins and clock tree unchanged | | 172 added (168 by the patch, one of them a register, and 4 repair buffers), 0 resized, 0 moved, 16 removed; `frozen` passes | `make eco-budget`; sign-off `frozen`, runs/22 | met |
+| Scan: full, 15 chains on `clk`, one on `pclk` | shift simulation through every chain passes on the final netlist | passes, with the new register in its chain | `make scan-sim`; `make eco-scan-sim`, runs/22 | met |
+| No control output unknown after reset (four-state) | passes | not run on the ECO RTL | `make xprop-sim` at 21b2f90 | met (base) |
+| Bench, coverage and mutants | pass | pass | sign-off, runs/22; CI (base) | met |
+| Gate-level runs, equivalence, structure, crossings on the final netlist | pass | pass (equivalence against the resynthesized ECO RTL) | sign-off, runs/22 | met |
+| DRC and LVS | LVS passes; DRC 14 `M4.S.2` markers inside the kit's macro abstracts and 4 `M4.W.5` at two unstubbed macro pins | LVS passes; the base's 18 DRC markers | sign-off `drc`, `lvs`, runs/22 | open (DRC) |
+| Hand-off views | GDS, LEF, Liberty and SPEF for SS, TT and FF, netlist, SDC of each mode | the same | `make views`, `make eco-views`, runs/22 | built |
 
 Closed so far: the specification, interface, review table (R1 to R20),
 protocol models, reference model, full-size RTL, testbench, the flow to a
 routed GDS and the hand-off views of both revisions, the core reset that
-keeps the metadata cache (RTL, model, bench, documents) laid out in both
-revisions, the shift constraints for `presetn` (shift setup, recovery and
-crossings pass), the project's own checks, a detailed route of each revision
-with no router violation and passing routing and LVS checks, hold at every
-corner for both, clock slew, power, IR and constraints for both, the
-integration notes for both revisions, and the ECO revision's function
-(specification section, RTL, model and bench patches in `eco/`, its runs
-passing on the patched copy) with a functional patch proved by ABC within
-the 400-cell budget.
-Open: setup timing of the base (the command-selection loop, -82.0 ps) and
-of the ECO revision (-440.1 ps, the cross-channel candidate path, which
-needs a change to the ECO RTL), the loop skew, slew at SS (74 and 89 pins)
-and one capacitance pin at TT and FF, one ECO PHY output (-59.2 ps), the kit
-abstracts' DRC markers, a base layout that `make` at this commit rebuilds
-from the tree (see above), and a `make signoff` of both revisions in one
-command.
+keeps the metadata cache and the core port gates (RTL, model, bench,
+documents) laid out in both revisions, the shift constraints for `presetn`,
+the project's own checks, a detailed route of each revision with no router
+violation, the outputs' reset gating of the base, clock slew, power, IR and
+constraints for both, the integration notes for both revisions, and the ECO
+revision's function (specification section, RTL, model and bench patches in
+`eco/`, its runs passing on the patched copy) with a functional patch proved
+by ABC within the 400-cell budget.
+Open: setup timing of the base (the command-selection loop, -82.2 ps) and
+of the ECO revision (-263.6 ps, the cross-channel candidate path, which
+needs a change to the ECO RTL), hold at FF by 1.14 ps on three paths into a
+tag macro, the loop skew (22.9 ps), slew at SS (39 and 49 pins) and one
+capacitance pin at FF, the DRC markers (the kit abstracts' `M4.S.2` and two
+unstubbed macro pins' `M4.W.5`), and a `make signoff` of both revisions in
+one command.
 
 Known weaknesses:
-- The stage results of runs/21 come from one `make finish gds views` from
-  the tree on the build of runs/20, then `make eco-gds eco-views`; the two
+- The layouts of runs/22 come from one `make finish gds views` from
+  synthesis at 21b2f90, then one `make eco-gds eco-views`; the two
   sign-offs and the own checks were run as the steps of `make signoff`, not
-  as one command.
+  as one command. The first ECO sign-off of this build found no synthesis
+  of the ECO RTL, since `make signoff` did not ask for `eco-synth`; it does
+  now, and `make eco-synth` was run by hand before the ECO sign-off that
+  this section reports.
 - Two detailed routes of the same placement, whose trees differed only by
   two shift-mode hold buffers, ended 18 ps apart at the loop's worst
   endpoint (-64.4 and -82.0 ps) and at 39 and 74 pins over slew (runs/20,
   runs/21). The flow has no stage that mends single paths on the route
   without a new route of their nets.
-- Setup on the route is -82.0 ps after the flavour fixes (runs/21). The failing paths
+- Setup on the route is -82.2 ps after the flavour fixes (runs/22). The failing paths
   run through SLVT cells, flops and clock cells. The loop's bank fields sit
   on per-entry field clock gates (`request_queue.sv`) and clock after the
   ready flags that capture them. Moving them to the free clock with a load
@@ -203,7 +180,7 @@ Known weaknesses:
   route of its nets did not converge (`make repair`, `make reroute`,
   run at commit 6c75938 on the layout of runs/17, runs/19). The finish
   does not take these stages, CI does not run them, and they have not been
-  run on the layouts of runs/20 and runs/21.
+  run on the layouts of runs/20 to runs/22.
 - The torn reset edge that review row R19 fixes is shown by reasoning only:
   no simulation lets a reset fall inside a cycle at a gate-level delay.
 - The reset runs (`test=reset_edges`, `test=reset_pulse`) let `rst_n` fall
@@ -220,28 +197,40 @@ Known weaknesses:
   every base wire within 0.15 um of a new cell's pin or obstruction above
   M1; it reads wire segments and vias, not the router's small patches,
   which the margin is taken to cover. Only the sign-off's routing and LVS
-  checks show that nothing was missed (they pass in runs/21).
+  checks show that nothing was missed (they pass in runs/21; they pass in runs/22).
 - The loop skew check counts a clock gate's clock pin as a loop endpoint, so
   on the layout of runs/20 its worst figure was a gate's early clock against
-  a queue flop (222.4 ps), not a register pair; on that of runs/21 the worst
-  is a register pair (42.7 ps).
+  a queue flop (222.4 ps), not a register pair; on those of runs/21 and
+  runs/22 the worst is a register pair (42.7 and 22.9 ps).
 - OpenSTA's worst-slack query disagrees with `report_checks` after cells
   are replaced in a session (-360.1 against -65.6 ps in the fix stage,
   -1,151.4 against -86.5 ps in runs/14); the fix stage takes its figures
   from the path search, and the cause is not traced.
-- Three unloaded macro pins keep no stub for want of room, so the deck's
-  `M4.W.5` can mark them where a sampled window covers them (runs/16).
+- An unloaded macro pin keeps no stub when a routed wire lies within 60 nm
+  ahead of it on its track, so the deck's `M4.W.5` marks it where a sampled
+  window covers it: three pins in runs/16, and on the layout of runs/22 two
+  pins of channel 1's register file with the 4 markers that the DRC check
+  reports. The stubs are drawn after the route; a stub or keep-out before
+  the detailed route would mend them, and the flow has neither.
 - The ECO patch search runs its proofs with 5 s time-outs, so its result
   depends on the machine's load: runs on the same kind of netlists gave 126,
-  127, 135 and 123 added cells (runs/15 to runs/17), and on the same
-  netlists 120 and 116 (runs/20, runs/21).
+  127, 135 and 123 added cells (runs/15 to runs/17), on the same netlists
+  120 and 116 (runs/20, runs/21), and 168 on the netlists of runs/22.
+- The ECO stage places each patch cell at the mean of its nets' pins and
+  legalizes it into former fill beside locked base cells, with no spacing
+  between patch cells. In runs/22 six gates of the patch's OR tree landed
+  within 1.6 x 0.8 um, and the ECO route needed four rounds, the last
+  unbounded and 29 iterations long, to clear the M2 shorts there (7,449 s in
+  all). A trial with two free sites kept beside each patch cell was stopped
+  before its route ended, so the flow does not pad.
 - The ECO patch log reports three inputs across the centre line from base
   logic into one gate. Traced on the ECO database, they are channel 0's own
   activate wish into the new priority register of channel 1, as the ECO RTL
   computes it from both channels; the gate sits 5 um east of the centre
   line (runs/18). Review row R12's own concern does stand, though: the
   candidate flag that each channel reads from the other is an OR of flops,
-  not a flop, and the ECO revision misses setup by 440.1 ps on it (runs/21).
+  not a flop, and the ECO revision misses setup by 263.6 ps on it (runs/22;
+  440.1 ps in runs/21).
 - In runs/18 the ECO stage's own timing after the patch read -0.44 ps and one
   violating endpoint where the sign-off read -341.7 ps, so its setup repair
   did nothing for the cross-channel path; its hold on global-route estimates
@@ -253,17 +242,20 @@ Known weaknesses:
   markers, so their wires were drawn again; the clock tree's cells, places
   and sinks are unchanged and `frozen` passes, and the clock check passes
   on the ECO revision (runs/18).
-- The base's fix stage keeps no hold margin: the worst hold is +0.40 ps in
-  runs/21, and in runs/18 the ECO route's rerouted neighbours took a scan
-  path from +0.03 ps to -0.075 ps.
+- The base's fix stage keeps no hold margin and slows only logic cells:
+  hold at FF is -1.14 ps in runs/22 on three paths into a tag macro where it
+  found no cell left to slow, +0.40 ps in runs/21, and in runs/18 the ECO
+  route's rerouted neighbours took a scan path from +0.03 ps to -0.075 ps.
+  The flow has no stage that adds a delay cell on the routed database.
 - The detailed router needs about 39 GB for this block whatever its thread
   count, so the base's route cannot share the 47 GB machine with a sign-off
-  run. The ECO route holds the base's wires and needs about 15 GB (runs/17).
+  run. The ECO route holds the base's wires and needs about 15 GB (runs/17),
+  19.1 GB in the four rounds of runs/22.
 - The command-selection loop loses about 32 ps between the tree and the
   global route (runs/12).
 - The clock gates' clock pins arrive 50 to 150 ps before the registers that
   drive their enables (runs/07).
-- Mutant survivors in both sign-offs of runs/21 (the same as in runs/20): a stuck-at-0 on a high tag
+- Mutant survivors in both sign-offs of runs/22 (the same as in runs/20 and runs/21): a stuck-at-0 on a high tag
   bit (tag bits that ``A[33:29]`` feed are always zero under the port rule,
   so no legal run can set it), a stuck reset in the queue-empty logic (the
   core reset always lasts a second edge, which recomputes it), and a flipped
@@ -276,7 +268,7 @@ Known weaknesses:
   (sby, k-induction) while the sign-off's own proof does not finish.
 - The R13 case reaches the meeting at M3 at one of its 11 release distances
   only, so a timing change can move it out of the sweep; the run then fails.
-- Cell count is 43% above the planned estimate. Most of it is the two
+- Cell count is 44% above the planned estimate. Most of it is the two
   channels' eligibility logic, which computes each entry's next flags both
   with and without the cycle's issue to keep the loop to one cycle.
 
@@ -300,7 +292,10 @@ function part 879 s, the flow through placement 1,120 s and the early check
 119 s. The whole
 test used 86 core-minutes (78 user, 8 system), where four cores give 80 in
 20 minutes, and global placement's first timing repair keeps fewer than two
-cores busy for most of its run, so the parts cannot be packed tighter.
+cores busy for most of its run, so the parts cannot be packed tighter. On
+a clean clone of commit 360cbb9 with an empty `HOME` it passed in 2,176 s
+beside a whole sign-off on ten more cores (runs/22): the function part
+1,352 s, the flow through placement 1,966 s and the early check 208 s.
 
 ## Layout of the repository
 
@@ -337,11 +332,11 @@ is installed, and `signoff`, the sign-off command. Only `SIGNOFF PASS` from
 | `make cts groute droute fix finish` | clock tree (with shift-mode hold), global route, detailed route, threshold-voltage fixes on the extracted route (no second route), fill, stubs on unloaded macro pins, and the final database, DEF, netlist and SDC |
 | `make gds views` | hand-off views: GDS, and for each corner (SS, FF, TT) Liberty and SPEF, with the LEF abstract |
 | `make own-checks` | the project's own checks: scan shift through every chain, four-state RTL run, clock tree report, outline, utilization, Vt share and routing layers |
-| `make signoff` | rebuilds both revisions to GDS and their views where their inputs changed, then runs the whole `signoff run` of each with `--record`, the own checks, the ECO budget and the ECO scan shift; outside CI, hours from an empty build folder, about two hours with every stage up to date (runs/18); the steps took 33 and 36 minutes for the two sign-offs at `-j 6` and `-j 8` (runs/20). With `DROUTE_END_ITERATION=1`, as in runs/10, the detailed route stops after two iterations and passes its violations on |
+| `make signoff` | rebuilds both revisions to GDS and their views, and the ECO RTL's synthesis, where their inputs changed, then runs the whole `signoff run` of each with `--record`, the own checks, the ECO budget and the ECO scan shift; outside CI, hours from an empty build folder, about two hours with every stage up to date (runs/18); the steps took 33 and 36 minutes for the two sign-offs at `-j 6` and `-j 8` (runs/20). With `DROUTE_END_ITERATION=1`, as in runs/10, the detailed route stops after two iterations and passes its violations on |
 | `make eco-sources` | copies the base sources to `build/eco/src` and applies the ECO revision's patches in `eco/` |
 | `make eco-synth` | synthesizes the patched copy, as the base revision and as a generic netlist for the layout patch |
-| `make eco-layout` | the layout ECO on the base final database (`ECO_BASE_DB` names another): functional patch with its proofs, placement in a region around the change, new registers on existing clock leaves and scan chains, repair of the patch, incremental global route, then the count of cells added, resized and moved against 400 (runs/20: 122 added with the repair's two buffers, none resized or moved, one removed) |
-| `make eco-droute eco-finish eco-gds eco-views` | detailed route of the patch's nets in rounds, with the base's wires held except the nets that the last round's markers name (runs/20: no violation after the second round, but LVS finds 2 shorts), fill and final database, GDS and the views of the ECO revision; `make eco-budget eco-timing eco-scan-sim` check its cell count, SS setup timing against the base, and scan shift |
+| `make eco-layout` | the layout ECO on the base final database (`ECO_BASE_DB` names another): functional patch with its proofs, placement in a region around the change, new registers on existing clock leaves and scan chains, repair of the patch, incremental global route, then the count of cells added, resized and moved against 400 (runs/22: 172 added with the repair's four buffers, none resized or moved, 16 removed) |
+| `make eco-droute eco-finish eco-gds eco-views` | detailed route of the patch's nets in rounds, with the base's wires held except the nets that the last round's markers name (runs/22: no violation after the fourth round, routing and LVS clean), fill and final database, GDS and the views of the ECO revision; `make eco-budget eco-timing eco-scan-sim` check its cell count, SS setup timing against the base, and scan shift |
 | `make prove` | the equivalence proof of the `data_enable` mutant (sby, outside CI) |
 | `make model` | the Murphi protocol models (outside CI, about seven minutes) |
 | `make clean` | removes `build/flow` |
