@@ -51,7 +51,12 @@ $(ECO_GENERIC_NETLIST): $(ECO_SYNTH)/generic.hash
 # Every reused base net is proved with z3 before the patch takes it. Without
 # that, the search on the unfixed final route refuted one reuse a round for
 # holds_priority and had not closed after 13 rounds (runs/15).
-ECO_PATCH_ARGS ?= --prove-reuses --proof-time 1200 --time-limit 2700
+# The patch depends on the netlists and these options only: z3's proofs stop
+# at a resource count, and --proof-time (one ABC proof) and --time-limit (the
+# whole search) stop a run that takes too long as a failure, not with another
+# patch. The removed cells that signoff/kauri_sched_eco.toml lists follow from
+# this patch on the base final database.
+ECO_PATCH_ARGS ?= --prove-reuses --proof-time 1200 --time-limit 7200
 
 eco-layout: $(ECO_FLOW)/8_eco.odb
 

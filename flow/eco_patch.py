@@ -1,5 +1,11 @@
 #!/usr/bin/env python3
 # Functional patch that turns the base layout's netlist into the resynthesized ECO netlist
+#
+# The patch is a function of the two netlists and the options alone: z3 stops
+# a proof at a resource count, not a time, each round proves no more once a
+# set number of proofs ended undecided, and Python's string hashing is fixed.
+# The time limits only stop a run that has gone on too long, as a failure, so
+# a slow or loaded machine can fail the stage but never gives another patch.
 import argparse
 import collections
 import gzip
@@ -23,10 +29,17 @@ parser.add_argument("--seed", type=int, default=1)
 parser.add_argument("--activity", type=int, default=24,
                     help="fewest ones and zeros for a value to be matched without a proof")
 parser.add_argument("--rounds", type=int, default=20)
-parser.add_argument("--time-limit", type=int, default=5400, help="seconds after which no new round starts")
+parser.add_argument("--time-limit", type=int, default=5400,
+                    help="seconds after which the run fails instead of starting another round")
 parser.add_argument("--counterexamples", type=int, default=64, help="most patterns from ABC in one round")
-parser.add_argument("--timeout", type=int, default=5, help="seconds for one proof")
-parser.add_argument("--proof-time", type=int, default=600, help="seconds for the proofs of one round")
+parser.add_argument("--rlimit", type=int, default=2500000,
+                    help="z3 resource count for one proof, after which it is undecided (about 5 s here)")
+parser.add_argument("--undecided", type=int, default=200,
+                    help="undecided z3 proofs in one round after which the round proves no more")
+parser.add_argument("--answer-time", type=int, default=600,
+                    help="seconds for one z3 answer, after which the run fails")
+parser.add_argument("--proof-time", type=int, default=600,
+                    help="seconds for one ABC proof, after which the run fails")
 parser.add_argument("--map-liberty", nargs="+", required=True, help="cell views for mapping the patch")
 parser.add_argument("--dont-use", nargs="*", default=[])
 parser.add_argument("--period", type=int, default=1250, help="ps, for mapping the patch")
@@ -41,6 +54,10 @@ parser.add_argument("--patch", required=True, help="Tcl patch for flow/eco.tcl")
 parser.add_argument("--report", required=True)
 arguments = parser.parse_args()
 started = time.time()
+
+# Sets of names are walked in hash order, so the hash of strings is fixed.
+if os.environ.get("PYTHONHASHSEED") != "0":
+    os.execve(sys.executable, [sys.executable] + sys.argv, {**os.environ, "PYTHONHASHSEED": "0"})
 
 
 def log(text):
@@ -530,8 +547,9 @@ def active(value, width, least):
 # key between the designs.
 class Solver:
     def __init__(self):
-        self.process = subprocess.Popen(["z3", "-in", f"-t:{arguments.timeout * 1000}"], stdin=subprocess.PIPE,
+        self.process = subprocess.Popen(["z3", "-in", f"rlimit={arguments.rlimit}"], stdin=subprocess.PIPE,
                                         stdout=subprocess.PIPE, text=True, bufsize=1)
+        self.undecided = 0
         self.symbols = {}
         self.free_symbols = {}
         self.keys = {}
@@ -543,11 +561,15 @@ class Solver:
         self.process.stdin.flush()
 
     def answer(self):
-        ready, _, _ = select.select([self.process.stdout], [], [], arguments.timeout + 30)
+        ready, _, _ = select.select([self.process.stdout], [], [], arguments.answer_time)
         if not ready:
             self.process.kill()
-            raise TimeoutError
+            sys.exit(f"eco_patch: z3 gave no answer within {arguments.answer_time} s")
         return self.process.stdout.readline().strip()
+
+    def proving(self):
+        """Whether this round may still start a proof."""
+        return self.undecided < arguments.undecided
 
     def free(self, key):
         if key not in self.free_symbols:
@@ -608,12 +630,12 @@ class Solver:
     def check(self, term, support):
         """None when the term cannot hold, else a pattern that makes it hold, or 'unknown'."""
         self.send(f"(push 1)(assert {term})(check-sat)")
-        try:
-            result = self.answer()
-        except TimeoutError:
-            self.__init__()
-            return "unknown"
+        result = self.answer()
+        if result not in ("sat", "unsat", "unknown"):
+            sys.exit(f"eco_patch: z3 answered {result!r}")
         pattern = "unknown"
+        if result == "unknown":
+            self.undecided += 1
         if result == "unsat":
             pattern = None
         elif result == "sat":
@@ -647,7 +669,7 @@ class Solver:
 # Proofs by ABC
 # z3 settles most comparisons in well under a second, but compares of long
 # cones that the two syntheses built differently (wide OR trees of the queue
-# entries) can outlast its time-out. Those go to ABC's SAT sweeping as one
+# entries) can outlast its resource count. Those go to ABC's SAT sweeping as one
 # miter, whose outputs must all be proved constant 0.
 onsets = {}
 
@@ -733,7 +755,7 @@ def abc_prove(pairs, timeout):
             result = subprocess.run(["yosys-abc", "-c", f"read_blif {path}; strash; {script}; write_cex -n {cex}"],
                                     capture_output=True, text=True, timeout=timeout)
         except subprocess.TimeoutExpired:
-            return None, []
+            sys.exit(f"eco_patch: ABC gave no answer within {timeout} s")
         found = []
         if os.path.exists(cex):
             with open(cex) as text:
@@ -862,7 +884,6 @@ class Patch:
         self.solver = solver
         self.tables = []
         self.table_tag = "d0"
-        self.deadline = time.time() + arguments.proof_time
         self.counterexamples = []
         self.patterns = patterns
         self.mask = patterns.mask
@@ -1045,11 +1066,11 @@ class Patch:
         return free_key(design, driver[0], driver[1])
 
     # A point's base net must equal the ECO net with the enables at their
-    # reset values. A point behind the pick has cones too deep for z3's time,
+    # reset values. A point behind the pick has cones too deep for z3's count,
     # so only a refuted one is left out, and the endpoint proofs judge the rest.
     def point_proved(self, net, target, inverted):
         record = ("point", net, target, inverted)
-        if record not in self.proofs and time.time() < self.deadline:
+        if record not in self.proofs and self.solver.proving():
             a = self.solver.symbol("e", eco, net)
             b = self.solver.symbol(self.table_tag, base, target)
             support = self.solver.supports[("e", net)] | self.solver.supports[(self.table_tag, target)]
@@ -1112,7 +1133,7 @@ class Patch:
                     and self.free_point(eco, net) == self.free_point(self.table_design, candidate):
                 self.proofs[record] = True
             if record not in self.proofs and (arguments.prove_reuses or not active(value, self.patterns.width, arguments.activity)) \
-                    and time.time() < self.deadline:
+                    and self.solver.proving():
                 result = self.solver.differ(("e", eco, net), (self.table_tag, self.table_design, candidate), inverted)
                 if isinstance(result, dict):
                     self.proofs[record] = False
@@ -1256,7 +1277,7 @@ class Patch:
 
     def cover_proved(self, master, candidate, inverted, leaves):
         record = ("cover", self.table_design.serial, master, candidate, inverted, tuple(leaves))
-        if record not in self.proofs and time.time() < self.deadline:
+        if record not in self.proofs and self.solver.proving():
             node = self.solver.symbol(self.table_tag, self.table_design, candidate)
             node = f"(not {node})" if inverted else node
             terms = [self.solver.symbol("e", eco, leaf) for leaf in leaves]
@@ -1397,7 +1418,9 @@ closed = False
 unproven = []
 checked = []
 round_number = 0
-while round_number < arguments.rounds and time.time() - started < arguments.time_limit:
+while round_number < arguments.rounds:
+    if time.time() - started > arguments.time_limit:
+        sys.exit(f"eco_patch: no proved patch within {arguments.time_limit} s, after {round_number} rounds")
     round_number += 1
     checked = []
     unproven = []
@@ -1409,7 +1432,8 @@ while round_number < arguments.rounds and time.time() - started < arguments.time
     patch = Patch(patterns, base_values, eco_values, off_values, proofs, solver)
     log(f"round {round_number}: {patterns.width} patterns, {len(patch.points)} patch points, "
         f"{len(patch.gates)} gates ({', '.join(f'{count} for {phase}' for phase, count in patch.phases.items())}), "
-        f"{len(patch.rare)} rare nets, {len(patch.whole)} endpoints copied whole, {len(patch.left)} still differ")
+        f"{len(patch.rare)} rare nets, {len(patch.whole)} endpoints copied whole, {len(patch.left)} still differ, "
+        f"{solver.undecided} z3 proofs undecided")
 
     # A patch of proved reuses alone goes on to its endpoint proofs, and the
     # patterns of the reuses that z3 refuted only serve the next round.
