@@ -32,9 +32,12 @@ sdc = ["constraints/kauri_sched_shift.sdc"]
 [frozen]
 start = "build/flow/final/kauri_sched.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-# From build/eco/flow/patch/patch.txt of runs/22: the register line and the
-# "removed" lines. The sign-off fails a name here that matches no change, so
-# the list follows the patch.
+# From build/eco/flow/patch/patch.txt of runs/23, the patch on the base
+# final database of the RTL of 21b2f90: the register line and the "removed"
+# lines. The patch search depends on the netlists, its options and the tools'
+# versions, not on the machine's speed or load, so the same tools give this
+# list from that database anywhere. The sign-off fails a name here that
+# matches no change, so the list follows the patch.
 except = [
     "channel1.banks.holds_priority*",
     "_59819_",
@@ -51,6 +54,12 @@ except = [
     "_59965_",
     "_59966_",
     "_60016_",
+    "_79273_",
+    "_79287_",
+    "_79290_",
+    "_79292_",
+    "_79296_",
+    "_79297_",
     "rebuffer2363",
     "rebuffer2371",
 ]
