@@ -80,3 +80,7 @@ signoff_22,22_core_port_gates.rst,21b2f90,24,whole sign-off run of the base (SIG
 signoff_22_open,22_core_port_gates.rst,aa74560 (layout of 21b2f90's build; pending rows read out on it),24,whole sign-off run of the base (SIGNOFF OPEN: drc; slack; electrical; 25 passed),72048,,-0.0822,-8.188,-0.0822,-0.00114,0,4 M4.W.5 and 14 M4.S.2 markers; routing and LVS clean,37899,,
 eco_22,22_core_port_gates.rst,597d6bd (ECO flow of 13aeab0; on the base of runs/22),24,ECO stage (patch 168 cells with one register; 16 removed; 4 repair buffers; 1482 s) and ECO route in 4 rounds (7449 s and 19.1 GB),,,,,,,,216 / 52 / 63 / 0 router violations at the ends of rounds 1 to 4,,,
 signoff_eco_22,22_core_port_gates.rst,360cbb9 (ECO layout on the base of runs/22),24,whole sign-off run of the ECO revision (SIGNOFF OPEN: drc; slack; electrical; 26 passed),71602,,-0.2636,-28.15,-0.2636,-0.00114,0,the base's 18 DRC markers; routing and LVS clean,37899,,
+droute_23,23_patch_search_repeats.rst,c6ce43f (RTL of 21b2f90; laid out again from synthesis),24,detailed route (unbounded; converged; 4549 s and 38.0 GB on 13 threads),72069,,-0.0831,-12.1572,,-0.0054,0,38920 / 8883 / 7869 / 232 / 6 / 4 / 4 / 0 router violations,,,
+fix_23,23_patch_search_repeats.rst,c6ce43f,24,post-route fixes by threshold-voltage swap (700 setup / 21 slew / 17 hold swaps),72069,,-0.0831,-8.4223,,-0.0011,,0 router violations,,,
+signoff_23,23_patch_search_repeats.rst,c6ce43f (RTL of 21b2f90),24,whole sign-off run of the base (SIGNOFF OPEN: drc; slack; electrical; 25 passed),72048,,-0.0822,-8.188,-0.0822,-0.00114,0,4 M4.W.5 and 14 M4.S.2 markers; routing and LVS clean,37899,,
+eco_23,23_patch_search_repeats.rst,c6ce43f (on the base of runs/23),24,ECO stage (repeatable patch 202 cells with one register; 22 removed; 2 repair buffers; 813 s) and ECO route in 4 rounds (4147 s and 20.2 GB),,,,,,,,313 / 13 / 49 / 0 router violations at the ends of rounds 1 to 4,,,

@@ -11,7 +11,8 @@ at 800 MHz with 12 SRAM macros.
 ![Routed layout](doc/layout.png)
 
 The picture shows the signal wires of the base's final route of runs/22,
-streamed from the GDS of that build: M2 blue, M3 red, M4 green, M5 amber, M6
+streamed from the GDS of that build (drawn from the GDS of runs/23, the
+picture is the same file byte for byte): M2 blue, M3 red, M4 green, M5 amber, M6
 purple and M7 teal; the M8/M9 supply mesh is left out. The metadata macros
 fill the two north corners, the lookup logic and miss buffer lie between
 them, and the two channels' queues, ready flags, bank state and pick logic
@@ -22,20 +23,21 @@ crossing at the east edge. `doc/layout.png` is written by
 ## Status
 
 **Neither revision is signed off.** The layouts of this commit are those of
-runs/22. Their RTL is that of commit 21b2f90, which closes every core port
+runs/23. Their RTL is that of commit 21b2f90, which closes every core port
 from the fall of `rst_n` to the edge at which the core logic leaves its reset
-(specification, Clocks and resets); the commits after it change documents,
-run records, pending rows, the ECO sign-off's list of removed cells, the
-prerequisites of `make signoff` and the ECO stage's generic synthesis only. On this build, `make gds views eco-gds eco-views eco-synth` at 360cbb9
-finds every stage up to date and runs none. `make finish gds
-views` at 21b2f90 laid the base out from synthesis, and `make eco-gds
-eco-views` at 597d6bd, with the ECO flow of 13aeab0, made the ECO revision
-on that base. The whole `signoff run` of the base with `--record` ran at
-aa74560 and that of the ECO revision at 360cbb9, both on this build
-(`signoff/excerpt.md`, `signoff/excerpt_eco.md`). The project's own checks
-and the ECO revision's budget and scan runs were run one by one with `make
--o` naming the build's databases. A `make signoff` in one command has not
-been run on this build.
+(specification, Clocks and resets). `make gds views` at c6ce43f laid the base
+out again from synthesis, with every stage figure that runs/22 records for
+it unchanged, and `make eco-layout eco-gds eco-views` at c6ce43f made the ECO
+revision on it. Commit c6ce43f makes the ECO patch search independent of the
+machine's speed and load, so its patch, and with it the base gates that the
+ECO sign-off's frozen exceptions list, follow from the base database alone;
+the patch of runs/23 differs from that of runs/22 (202 cells against 168, 22
+removed against 16). The whole `signoff run` of the base with `--record` ran
+at c6ce43f and that of the ECO revision at ed24d0b, both on this build
+(`signoff/excerpt.md`, `signoff/excerpt_eco.md`), and the own checks and the
+ECO revision's budget and scan runs ran with `make -o` naming the build's
+databases: the parts of `make signoff`, run side by side rather than as one
+command.
 
 Base revision (`signoff/kauri_sched.toml`), **SIGNOFF OPEN**, 25 checks
 passed, every miss on `signoff/pending`:
@@ -59,24 +61,27 @@ passed, every miss on `signoff/pending`:
   22.9 ps against 20 ps, register to register (42.7 ps in runs/21).
 
 ECO revision (`signoff/kauri_sched_eco.toml`, the shared four-activate
-window on the base's routed database), **SIGNOFF
-OPEN**, 26 checks passed, every miss on `signoff/pending`:
+window on the base's routed database), **SIGNOFF FAIL** at ed24d0b on this
+build, 26 checks passed, failed on one item that the pending list then
+lacked, the outputs' reset gating, which now has its row; a second whole
+run with that row had not ended at this commit:
 - Passed: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
   structure, crossings, frozen, placement, macros, grid, routing, power
-  (64.09 mW), ir, lvs, corners, parasitics, clocks, sdc, constrained,
-  exceptions, goals. The outputs' reset gating now meets at every corner,
-  worst +3.3 ps at SS (`core_reset_held` to `fill_req_write`), where runs/21
-  missed it by 59.2 ps on `phy1_cmd_bank[1]`. Its bench runs with the mode
-  bit set meet the throughput and hit-latency goals. The patch adds 168
-  cells, one of them a register, and removes 16; repair adds 4 buffers
-  (`make eco-budget`: 172 of 400, none resized or moved), and the scan shift
-  runs through all 16 chains (`make eco-scan-sim`). The ECO route ended
-  without violations in its fourth round, and routing and LVS pass.
-- Open (pending): setup at SS in `func` -263.6 ps on 643 of 21,890
-  endpoints (TNS -28.15 ns), on the cross-channel candidate path,
-  `channel0.entry_activate_ready[10]` to `channel1.entry_other_ready[22]`;
-  the base's FF hold miss, capacitance pin and DRC markers; 49 pins over
-  slew at SS.
+  (64.10 mW), ir, lvs, corners, parasitics, clocks, sdc, constrained,
+  exceptions, goals. The frozen check passes with the exceptions taken from
+  this patch's report. Its bench runs with the mode bit set meet the
+  throughput and hit-latency goals. The patch adds 202 cells, one of them a
+  register, and removes 22; repair adds 2 buffers (`make eco-budget`: 204
+  of 400, none resized or moved), and the scan shift runs through all 16
+  chains (`make eco-scan-sim`). The ECO route ended without violations in
+  its fourth round.
+- Open (pending): the outputs' reset gating at SS in `func`, -3.1 ps at
+  `fill_req_write` from `core_reset_held`, whose output the patch now loads
+  through an inverter of its own (+3.3 ps with the patch of runs/22); setup
+  at SS in `func` -456.6 ps on 762 of 21,890 endpoints (TNS -52.49 ns),
+  `channel1.entry_access_ready[2]` to `channel1.entry_other_ready[1]`
+  through the patch's OR tree into the shared window's count; the base's
+  FF hold miss, capacitance pin and DRC markers; 85 pins over slew at SS.
 
 Setup of both revisions beside the layouts before the core-reset change
 (whole sign-off runs, `func` at SS):
@@ -86,8 +91,11 @@ Setup of both revisions beside the layouts before the core-reset change
 | runs/18, the RTL that discarded the cache on a core reset alone | -67.3 ps | -341.7 ps | -22.0 ps |
 | runs/21, the core reset that keeps the cache | -82.0 ps | -440.1 ps | -59.2 ps |
 | runs/22, with the core port gates | -82.2 ps | -263.6 ps | +3.3 ps |
+| runs/23, the same base, the patch search that repeats | -82.2 ps | -456.6 ps | -3.1 ps |
 
-The ECO revision's setup miss comes from its RTL, not from the layout. Its
+The ECO revision's setup miss comes from its RTL, and its size from the
+patch: -263.6 ps with the patch of runs/22 and -456.6 ps with that of
+runs/23, on the same base. Its
 candidate flag is the OR of a channel's 24 registered activate flags, which
 the other channel adds to the shared count within the cycle. A trial that
 makes the flag a flop of its own passed the ECO revision's bench, but its
@@ -96,7 +104,7 @@ layout patch has not been found within the 400-cell budget (runs/18).
 Figures by stage, at SS in `func` (placement and tree on placement
 parasitics, global route on its own, the route on its extraction):
 
-| Stage | Third pass (runs/09, runs/11) | Fourth pass, abutted macros (runs/12, runs/13) | Fourth pass, spaced macros (runs/14 to runs/16) | Clean rebuild, slew margin (runs/17) | Core-reset RTL (runs/20) | Core-reset RTL, tree again (runs/21) | Core port gates, from synthesis (runs/22) |
+| Stage | Third pass (runs/09, runs/11) | Fourth pass, abutted macros (runs/12, runs/13) | Fourth pass, spaced macros (runs/14 to runs/16) | Clean rebuild, slew margin (runs/17) | Core-reset RTL (runs/20) | Core-reset RTL, tree again (runs/21) | Core port gates, from synthesis (runs/22; runs/23 the same) |
 |---|---|---|---|---|---|---|---|
 | detailed placement, WNS / loop | -7.2 ps / -3.3 ps | -0.5 ps (a port budget) / +54.4 ps | -1.1 ps / +58.0 ps | -1.1 ps / +58.0 ps | -11.5 ps (`phy0_blocked` input) / +55.6 ps | -11.5 ps / +55.6 ps (the placement of runs/20) | +6.3 ps / +41.3 ps |
 | clock tree after repair, WNS / TNS / loop / hold | -41.2 ps / -8.5 ns / -31.9 ps / +4.1 ps | -44.1 ps / -2.5 ns / -0.9 ps / +4.8 ps | -48.9 ps / -2.1 ns / +9.6 ps / +5.0 ps | -48.9 ps / -2.1 ns / +9.6 ps / +5.0 ps | -55.7 ps / -2.5 ns / +10.8 ps / +5.0 ps | -55.7 ps / -2.5 ns / +10.8 ps / +5.0 ps | -29.6 ps / -2.1 ns / +25.3 ps / +5.0 ps |
@@ -106,36 +114,37 @@ parasitics, global route on its own, the route on its extraction):
 | detailed route, violations after iterations 0 / 1 / 2 / 3 / 4 / last | 76,200 / 32,218 / 31,570 / stopped | 38,080 / 7,796 / 6,775 / 198 / 9 / 4 | 38,895 / 8,157 / 7,124 / 199 / 19 / 0 after iteration 7 | 38,985 / 8,432 / 6,921 / 292 / 8 / 0 after iteration 5 | 39,926 / 8,359 / 6,795 / 328 / 4 / 0 after iteration 5 | 40,244 / 8,284 / 7,104 / 260 / 4 / 0 after iteration 7 | 38,920 / 8,883 / 7,869 / ... / 4 / 0 after the last |
 | routed, before / after the flavour fixes: WNS / TNS / hold / pins over slew at SS | | | -84.9 ps / -10.35 ns / -0.46 ps / 1,432 (runs/15); -65.6 ps / -5.17 ns / +0.3 ps / 396 (runs/16) | -71.5 ps / -9.58 ns / -1.3 ps / 177; -67.3 ps / -6.14 ns / 0.0 ps / 36 | -64.3 ps / -14.06 ns / -0.1 ps / 186; -64.4 ps / -9.42 ns / +0.7 ps / 39 | -81.8 ps / -15.80 ns / -4.8 ps / 207; -82.0 ps / -9.50 ns / +0.4 ps / 74 | -83.1 ps / -12.16 ns / -5.4 ps / 149; -83.1 ps / -8.42 ns / -1.1 ps / 39 |
 
-Figures below come from the whole sign-off runs of runs/22 (base at aa74560,
-ECO revision at 360cbb9) on the build of 21b2f90 and its ECO layout, and
-from the own checks run on that build, unless the row names another run.
+Figures below come from the whole sign-off runs of runs/23 (base at c6ce43f,
+ECO revision at ed24d0b) on the build of c6ce43f, with the RTL of 21b2f90,
+and its ECO layout, and from the own checks run on that build, unless the row
+names another run. The base's figures are those of runs/22 too.
 
 | Target (specification) | Base revision | ECO revision | Run | State |
 |---|---|---|---|---|
-| Core clock 800 MHz at SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | `func` setup WNS -82.2 ps (403 of 21,888 endpoints, TNS -8.19 ns); outputs met, +15.7 ps; `shift` met | -263.6 ps (643 endpoints, TNS -28.15 ns); outputs met, +3.3 ps; `shift` met | sign-off `slack`, runs/22 | open, both |
-| One-cycle command-selection loop | worst path the input `phy1_blocked` to `channel1.entry_access_ready[4]`, -82.2 ps; +25.3 ps after the tree, -16.1 ps at the global route | worst path `channel0.entry_activate_ready[10]` to `channel1.entry_other_ready[22]`, -263.6 ps, through the shared window's count | sign-off `slack`, runs/22 | open, both |
-| Hold 8 ps at SS and FF (uncertainty in the SDC) | met at SS and TT; -1.14 ps at FF on 3 endpoints into channel 1's tag macro, both modes | the base's -1.14 ps at FF on 3 endpoints; met at SS and TT | sign-off `slack`, runs/22 | open, both (1.14 ps) |
-| Clock skew on the loop, at most 20 ps (loop budget) | 22.9 ps adverse, register to register; spread over all registers 85.9 ps, reported only | not measured | `make clock-tree`, runs/22 | open |
-| Clock slew | met | met | sign-off `clocks`, runs/22 | met |
-| Static IR drop at most 3% per rail | met, 2.90% on VDD | met, 2.90% on VDD | sign-off `ir`, runs/22 | met |
-| Power on the sustained workload at SS | 64.09 mW | 64.09 mW | sign-off `power`, runs/22 | reported |
-| One column command per channel per cycle (row-hit reads across bank groups) | 1000 permille | 1000 permille with the mode bit set | sign-off `bench`, runs/22; CI | met |
-| Hit read to first command within 5 cycles | 5 cycles | 5 cycles with the mode bit set | sign-off `bench`, runs/22; CI | met |
-| Writes in one 2 KB page / alternating pages | 1000 / 500 permille | 1000 / 500 permille | sign-off `bench`, runs/22; CI | met (rates stated in the specification) |
-| A completed write survives a core reset alone; ready within 64 cycles of it, 300 after a cold reset or after a core reset alone that comes before the walk of a cold reset has ended | `test=reset_keeps_writes` passes; ready rose 8 to 28 cycles after each core reset alone (runs/20) | passes on the ECO bench, with the mode bit clear and set | sign-off `bench`, runs/22; CI | met |
-| No port ready or valid at an edge at which the core logic takes its reset, for every length of `rst_n` low, pulses that no edge sees included | `test=reset_edges` and `test=reset_pulse` pass | pass on the ECO bench | sign-off `bench`, runs/22; CI | met |
-| Outline about 1.3:1 at 52% starting utilization | die 221.40 x 171.18 um (1.293), 37,899 um2 against the lock's 38,300; 52.4% at the start | the same outline (frozen) | sign-off `goals`; `make targets`, runs/22 | met |
-| SLVT at most 32% of cells | 19.9% of 78,003 cells after the flavour fixes | not measured | `make targets`, runs/22 | met (base) |
-| Signal routing on M1 to M7 | no router violation after the route converged; the routing check passes | no router violation after the fourth round; the routing check passes | sign-off `routing`, runs/22 | met |
-| About 50,000 cells, `QUEUE_DEPTH` 24 to 48 | 72,048 cells at synthesis at depth 24 | 71,602 at synthesis of the ECO RTL | sign-off `size`, runs/22 | open: 44% above the estimate, inside the 100,000 limit |
-| Slew and capacitance at most the Liberty's limits | 39 pins over slew at SS; 1 pin over capacitance at FF | 49 pins over slew at SS; the base's capacitance pin | sign-off `electrical`, runs/22 | open, both |
-| ECO: at most 400 cells added, resized or moved; macros, pins and clock tree unchanged | | 172 added (168 by the patch, one of them a register, and 4 repair buffers), 0 resized, 0 moved, 16 removed; `frozen` passes | `make eco-budget`; sign-off `frozen`, runs/22 | met |
-| Scan: full, 15 chains on `clk`, one on `pclk` | shift simulation through every chain passes on the final netlist | passes, with the new register in its chain | `make scan-sim`; `make eco-scan-sim`, runs/22 | met |
+| Core clock 800 MHz at SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | `func` setup WNS -82.2 ps (403 of 21,888 endpoints, TNS -8.19 ns); outputs met, +15.7 ps; `shift` met | -456.6 ps (762 endpoints, TNS -52.49 ns); outputs -3.1 ps at `fill_req_write`; `shift` met | sign-off `slack`, runs/23 | open, both |
+| One-cycle command-selection loop | worst path the input `phy1_blocked` to `channel1.entry_access_ready[4]`, -82.2 ps; +25.3 ps after the tree, -16.1 ps at the global route | worst path `channel1.entry_access_ready[2]` to `channel1.entry_other_ready[1]`, -456.6 ps, through the patch's OR tree into the shared window's count | sign-off `slack`, runs/23 | open, both |
+| Hold 8 ps at SS and FF (uncertainty in the SDC) | met at SS and TT; -1.14 ps at FF on 3 endpoints into channel 1's tag macro, both modes | the base's -1.14 ps at FF on 2 endpoints; met at SS and TT | sign-off `slack`, runs/23 | open, both (1.14 ps) |
+| Clock skew on the loop, at most 20 ps (loop budget) | 22.9 ps adverse, register to register; spread over all registers 85.9 ps, reported only | not measured | `make clock-tree`, runs/23 | open |
+| Clock slew | met | met | sign-off `clocks`, runs/23 | met |
+| Static IR drop at most 3% per rail | met, 2.90% on VDD | met, 2.90% on VDD | sign-off `ir`, runs/23 | met |
+| Power on the sustained workload at SS | 64.09 mW | 64.10 mW | sign-off `power`, runs/23 | reported |
+| One column command per channel per cycle (row-hit reads across bank groups) | 1000 permille | 1000 permille with the mode bit set | sign-off `bench`, runs/23; CI | met |
+| Hit read to first command within 5 cycles | 5 cycles | 5 cycles with the mode bit set | sign-off `bench`, runs/23; CI | met |
+| Writes in one 2 KB page / alternating pages | 1000 / 500 permille | 1000 / 500 permille | sign-off `bench`, runs/23; CI | met (rates stated in the specification) |
+| A completed write survives a core reset alone; ready within 64 cycles of it, 300 after a cold reset or after a core reset alone that comes before the walk of a cold reset has ended | `test=reset_keeps_writes` passes; ready rose 8 to 28 cycles after each core reset alone (runs/20) | passes on the ECO bench, with the mode bit clear and set | sign-off `bench`, runs/23; CI | met |
+| No port ready or valid at an edge at which the core logic takes its reset, for every length of `rst_n` low, pulses that no edge sees included | `test=reset_edges` and `test=reset_pulse` pass | pass on the ECO bench | sign-off `bench`, runs/23; CI | met |
+| Outline about 1.3:1 at 52% starting utilization | die 221.40 x 171.18 um (1.293), 37,899 um2 against the lock's 38,300; 52.4% at the start | the same outline (frozen) | sign-off `goals`; `make targets`, runs/23 | met |
+| SLVT at most 32% of cells | 19.9% of 78,003 cells after the flavour fixes | not measured | `make targets`, runs/23 | met (base) |
+| Signal routing on M1 to M7 | no router violation after the route converged; the routing check passes | no router violation after the fourth round; the routing check passes | sign-off `routing`, runs/23 | met |
+| About 50,000 cells, `QUEUE_DEPTH` 24 to 48 | 72,048 cells at synthesis at depth 24 | 71,602 at synthesis of the ECO RTL | sign-off `size`, runs/23 | open: 44% above the estimate, inside the 100,000 limit |
+| Slew and capacitance at most the Liberty's limits | 39 pins over slew at SS; 1 pin over capacitance at FF | 85 pins over slew at SS; the base's capacitance pin | sign-off `electrical`, runs/23 | open, both |
+| ECO: at most 400 cells added, resized or moved; macros, pins and clock tree unchanged | | 204 added (202 by the patch, one of them a register, and 2 repair buffers), 0 resized, 0 moved, 22 removed; `frozen` passes | `make eco-budget`; sign-off `frozen`, runs/23 | met |
+| Scan: full, 15 chains on `clk`, one on `pclk` | shift simulation through every chain passes on the final netlist | passes, with the new register in its chain | `make scan-sim`; `make eco-scan-sim`, runs/23 | met |
 | No control output unknown after reset (four-state) | passes | not run on the ECO RTL | `make xprop-sim` at 21b2f90 | met (base) |
-| Bench, coverage and mutants | pass | pass | sign-off, runs/22; CI (base) | met |
-| Gate-level runs, equivalence, structure, crossings on the final netlist | pass | pass (equivalence against the resynthesized ECO RTL) | sign-off, runs/22 | met |
-| DRC and LVS | LVS passes; DRC 14 `M4.S.2` markers inside the kit's macro abstracts and 4 `M4.W.5` at two unstubbed macro pins | LVS passes; the base's 18 DRC markers | sign-off `drc`, `lvs`, runs/22 | open (DRC) |
-| Hand-off views | GDS, LEF, Liberty and SPEF for SS, TT and FF, netlist, SDC of each mode | the same | `make views`, `make eco-views`, runs/22 | built |
+| Bench, coverage and mutants | pass | pass | sign-off, runs/23; CI (base) | met |
+| Gate-level runs, equivalence, structure, crossings on the final netlist | pass | pass (equivalence against the resynthesized ECO RTL) | sign-off, runs/23 | met |
+| DRC and LVS | LVS passes; DRC 14 `M4.S.2` markers inside the kit's macro abstracts and 4 `M4.W.5` at two unstubbed macro pins | LVS passes; the base's 18 DRC markers | sign-off `drc`, `lvs`, runs/23 | open (DRC) |
+| Hand-off views | GDS, LEF, Liberty and SPEF for SS, TT and FF, netlist, SDC of each mode | the same | `make views`, `make eco-views`, runs/23 | built |
 
 Closed so far: the specification, interface, review table (R1 to R20),
 protocol models, reference model, full-size RTL, testbench, the flow to a
@@ -149,21 +158,20 @@ revision's function (specification section, RTL, model and bench patches in
 `eco/`, its runs passing on the patched copy) with a functional patch proved
 by ABC within the 400-cell budget.
 Open: setup timing of the base (the command-selection loop, -82.2 ps) and
-of the ECO revision (-263.6 ps, the cross-channel candidate path, which
-needs a change to the ECO RTL), hold at FF by 1.14 ps on three paths into a
-tag macro, the loop skew (22.9 ps), slew at SS (39 and 49 pins) and one
+of the ECO revision (-456.6 ps, through the shared window's count, which
+needs a change to the ECO RTL), the ECO revision's output reset gating
+(-3.1 ps at `fill_req_write`, from the patch's load on `core_reset_held`),
+hold at FF by 1.14 ps on paths into a tag macro, the loop skew (22.9 ps),
+slew at SS (39 and 85 pins) and one
 capacitance pin at FF, the DRC markers (the kit abstracts' `M4.S.2` and two
 unstubbed macro pins' `M4.W.5`), and a `make signoff` of both revisions in
 one command.
 
 Known weaknesses:
-- The layouts of runs/22 come from one `make finish gds views` from
-  synthesis at 21b2f90, then one `make eco-gds eco-views`; the two
-  sign-offs and the own checks were run as the steps of `make signoff`, not
-  as one command. The first ECO sign-off of this build found no synthesis
-  of the ECO RTL, since `make signoff` did not ask for `eco-synth`; it does
-  now, and `make eco-synth` was run by hand before the ECO sign-off that
-  this section reports.
+- The layouts of runs/23 come from one `make gds views` from synthesis at
+  c6ce43f, then `make eco-layout eco-gds eco-views`; the two sign-offs,
+  the own checks and the ECO revision's budget and scan runs were run as
+  the parts of `make signoff`, side by side, not as one command.
 - Two detailed routes of the same placement, whose trees differed only by
   two shift-mode hold buffers, ended 18 ps apart at the loop's worst
   endpoint (-64.4 and -82.0 ps) and at 39 and 74 pins over slew (runs/20,
@@ -212,10 +220,16 @@ Known weaknesses:
   pins of channel 1's register file with the 4 markers that the DRC check
   reports. The stubs are drawn after the route; a stub or keep-out before
   the detailed route would mend them, and the flow has neither.
-- The ECO patch search runs its proofs with 5 s time-outs, so its result
-  depends on the machine's load: runs on the same kind of netlists gave 126,
-  127, 135 and 123 added cells (runs/15 to runs/17), on the same netlists
-  120 and 116 (runs/20, runs/21), and 168 on the netlists of runs/22.
+- The ECO patch search stops each z3 proof at a resource count and each
+  round's proving after 200 undecided proofs, so its patch depends on the
+  netlists, its options and the tools' versions; other versions of z3, ABC,
+  Yosys or Python may give another patch and other removed cells, and the
+  frozen exceptions then name cells that match no change. Where the search
+  runs past its time limits it fails rather than giving another patch: on
+  the final database of runs/23 it took 574 s, and 1,451 s on a single core
+  shared with a busy loop, against the stage's 7,200 s. Earlier patches,
+  searched with time-outs, gave 116 to 168 cells on their netlists (runs/15
+  to runs/22); runs/23 gives 202.
 - The ECO stage places each patch cell at the mean of its nets' pins and
   legalizes it into former fill beside locked base cells, with no spacing
   between patch cells. In runs/22 six gates of the patch's OR tree landed
@@ -229,8 +243,10 @@ Known weaknesses:
   computes it from both channels; the gate sits 5 um east of the centre
   line (runs/18). Review row R12's own concern does stand, though: the
   candidate flag that each channel reads from the other is an OR of flops,
-  not a flop, and the ECO revision misses setup by 263.6 ps on it (runs/22;
-  440.1 ps in runs/21).
+  not a flop, and the ECO revision missed setup by 263.6 ps on it in
+  runs/22 (440.1 ps in runs/21). With the patch of runs/23 the worst path,
+  -456.6 ps, runs from channel 1's own ready flags through the patch's OR
+  tree into the shared count and back into channel 1.
 - In runs/18 the ECO stage's own timing after the patch read -0.44 ps and one
   violating endpoint where the sign-off read -341.7 ps, so its setup repair
   did nothing for the cross-channel path; its hold on global-route estimates
@@ -250,12 +266,12 @@ Known weaknesses:
 - The detailed router needs about 39 GB for this block whatever its thread
   count, so the base's route cannot share the 47 GB machine with a sign-off
   run. The ECO route holds the base's wires and needs about 15 GB (runs/17),
-  19.1 GB in the four rounds of runs/22.
+  19.1 GB in the four rounds of runs/22 and 20.2 GB in those of runs/23.
 - The command-selection loop loses about 32 ps between the tree and the
   global route (runs/12).
 - The clock gates' clock pins arrive 50 to 150 ps before the registers that
   drive their enables (runs/07).
-- Mutant survivors in both sign-offs of runs/22 (the same as in runs/20 and runs/21): a stuck-at-0 on a high tag
+- Mutant survivors in both sign-offs of runs/22 and runs/23 (the same as in runs/20 and runs/21): a stuck-at-0 on a high tag
   bit (tag bits that ``A[33:29]`` feed are always zero under the port rule,
   so no legal run can set it), a stuck reset in the queue-empty logic (the
   core reset always lasts a second edge, which recomputes it), and a flipped
@@ -335,8 +351,8 @@ is installed, and `signoff`, the sign-off command. Only `SIGNOFF PASS` from
 | `make signoff` | rebuilds both revisions to GDS and their views, and the ECO RTL's synthesis, where their inputs changed, then runs the whole `signoff run` of each with `--record`, the own checks, the ECO budget and the ECO scan shift; outside CI, hours from an empty build folder, about two hours with every stage up to date (runs/18); the steps took 33 and 36 minutes for the two sign-offs at `-j 6` and `-j 8` (runs/20). With `DROUTE_END_ITERATION=1`, as in runs/10, the detailed route stops after two iterations and passes its violations on |
 | `make eco-sources` | copies the base sources to `build/eco/src` and applies the ECO revision's patches in `eco/` |
 | `make eco-synth` | synthesizes the patched copy, as the base revision and as a generic netlist for the layout patch |
-| `make eco-layout` | the layout ECO on the base final database (`ECO_BASE_DB` names another): functional patch with its proofs, placement in a region around the change, new registers on existing clock leaves and scan chains, repair of the patch, incremental global route, then the count of cells added, resized and moved against 400 (runs/22: 172 added with the repair's four buffers, none resized or moved, 16 removed) |
-| `make eco-droute eco-finish eco-gds eco-views` | detailed route of the patch's nets in rounds, with the base's wires held except the nets that the last round's markers name (runs/22: no violation after the fourth round, routing and LVS clean), fill and final database, GDS and the views of the ECO revision; `make eco-budget eco-timing eco-scan-sim` check its cell count, SS setup timing against the base, and scan shift |
+| `make eco-layout` | the layout ECO on the base final database (`ECO_BASE_DB` names another): functional patch with its proofs, placement in a region around the change, new registers on existing clock leaves and scan chains, repair of the patch, incremental global route, then the count of cells added, resized and moved against 400 (runs/23: 204 added with the repair's two buffers, none resized or moved, 22 removed; the patch is the same on every run from the same database and tools) |
+| `make eco-droute eco-finish eco-gds eco-views` | detailed route of the patch's nets in rounds, with the base's wires held except the nets that the last round's markers name (runs/23: no violation after the fourth round, routing and LVS clean), fill and final database, GDS and the views of the ECO revision; `make eco-budget eco-timing eco-scan-sim` check its cell count, SS setup timing against the base, and scan shift |
 | `make prove` | the equivalence proof of the `data_enable` mutant (sby, outside CI) |
 | `make model` | the Murphi protocol models (outside CI, about seven minutes) |
 | `make clean` | removes `build/flow` |
