@@ -150,6 +150,13 @@ the flop's output would mend it; that is a new ECO layout and route, which
 this run does not make, so the item is on ``signoff/pending`` with its
 figure.
 
+With that row added (b7a8844), ``signoff run signoff/kauri_sched_eco.toml
+-j 14 --record`` on the same build, beside CI, 38 minutes::
+
+    SIGNOFF OPEN kauri_sched_eco (not signed off): 26 passed; open: drc, slack, electrical
+
+with the figures of the run above (``signoff/excerpt_eco.md``).
+
 Setup of the ECO revision is -456.6 ps, against -263.6 ps with the patch of
 runs/22 on the same base. Its worst path runs from channel 1's own
 ``entry_access_ready[2]`` through the pick logic, the patch's OR tree
@@ -165,6 +172,11 @@ Not run
   build (the two sign-offs, ``make own-checks``, ``make eco-budget
   eco-scan-sim``), each after ``make gds views eco-gds eco-views
   eco-synth`` had built what it reads.
-- A second whole ECO sign-off with the new pending row had not ended when
-  this record was written.
 
+
+CI
+--
+
+``.ci/run`` on a clean clone of b7a8844 with an empty ``HOME`` passed in
+1,572 s (function part 1,143 s, flow through placement 1,403 s, early check
+167 s), beside the second ECO sign-off on 14 cores.

@@ -84,3 +84,4 @@ droute_23,23_patch_search_repeats.rst,c6ce43f (RTL of 21b2f90; laid out again fr
 fix_23,23_patch_search_repeats.rst,c6ce43f,24,post-route fixes by threshold-voltage swap (700 setup / 21 slew / 17 hold swaps),72069,,-0.0831,-8.4223,,-0.0011,,0 router violations,,,
 signoff_23,23_patch_search_repeats.rst,c6ce43f (RTL of 21b2f90),24,whole sign-off run of the base (SIGNOFF OPEN: drc; slack; electrical; 25 passed),72048,,-0.0822,-8.188,-0.0822,-0.00114,0,4 M4.W.5 and 14 M4.S.2 markers; routing and LVS clean,37899,,
 eco_23,23_patch_search_repeats.rst,c6ce43f (on the base of runs/23),24,ECO stage (repeatable patch 202 cells with one register; 22 removed; 2 repair buffers; 813 s) and ECO route in 4 rounds (4147 s and 20.2 GB),,,,,,,,313 / 13 / 49 / 0 router violations at the ends of rounds 1 to 4,,,
+signoff_eco_23,23_patch_search_repeats.rst,b7a8844 (ECO layout of the repeatable patch on the base of runs/23),24,whole sign-off run of the ECO revision (SIGNOFF OPEN: drc; slack; electrical; 26 passed; at ed24d0b SIGNOFF FAIL on output_setup/func/SS -3.1 ps without its row),71602,,-0.4566,-52.49,-0.4566,-0.00114,0,the base's 18 DRC markers; routing and LVS clean,37899,,

@@ -33,7 +33,7 @@ machine's speed and load, so its patch, and with it the base gates that the
 ECO sign-off's frozen exceptions list, follow from the base database alone;
 the patch of runs/23 differs from that of runs/22 (202 cells against 168, 22
 removed against 16). The whole `signoff run` of the base with `--record` ran
-at c6ce43f and that of the ECO revision at ed24d0b, both on this build
+at c6ce43f and that of the ECO revision at b7a8844, both on this build
 (`signoff/excerpt.md`, `signoff/excerpt_eco.md`), and the own checks and the
 ECO revision's budget and scan runs ran with `make -o` naming the build's
 databases: the parts of `make signoff`, run side by side rather than as one
@@ -61,10 +61,10 @@ passed, every miss on `signoff/pending`:
   22.9 ps against 20 ps, register to register (42.7 ps in runs/21).
 
 ECO revision (`signoff/kauri_sched_eco.toml`, the shared four-activate
-window on the base's routed database), **SIGNOFF FAIL** at ed24d0b on this
-build, 26 checks passed, failed on one item that the pending list then
-lacked, the outputs' reset gating, which now has its row; a second whole
-run with that row had not ended at this commit:
+window on the base's routed database), **SIGNOFF OPEN** at b7a8844 on
+this build, 26 checks passed, every miss on `signoff/pending` (the run at
+ed24d0b read SIGNOFF FAIL on the outputs' reset gating, which then had no
+row):
 - Passed: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
   structure, crossings, frozen, placement, macros, grid, routing, power
   (64.10 mW), ir, lvs, corners, parasitics, clocks, sdc, constrained,
@@ -115,7 +115,7 @@ parasitics, global route on its own, the route on its extraction):
 | routed, before / after the flavour fixes: WNS / TNS / hold / pins over slew at SS | | | -84.9 ps / -10.35 ns / -0.46 ps / 1,432 (runs/15); -65.6 ps / -5.17 ns / +0.3 ps / 396 (runs/16) | -71.5 ps / -9.58 ns / -1.3 ps / 177; -67.3 ps / -6.14 ns / 0.0 ps / 36 | -64.3 ps / -14.06 ns / -0.1 ps / 186; -64.4 ps / -9.42 ns / +0.7 ps / 39 | -81.8 ps / -15.80 ns / -4.8 ps / 207; -82.0 ps / -9.50 ns / +0.4 ps / 74 | -83.1 ps / -12.16 ns / -5.4 ps / 149; -83.1 ps / -8.42 ns / -1.1 ps / 39 |
 
 Figures below come from the whole sign-off runs of runs/23 (base at c6ce43f,
-ECO revision at ed24d0b) on the build of c6ce43f, with the RTL of 21b2f90,
+ECO revision at b7a8844) on the build of c6ce43f, with the RTL of 21b2f90,
 and its ECO layout, and from the own checks run on that build, unless the row
 names another run. The base's figures are those of runs/22 too.
 
@@ -311,7 +311,10 @@ test used 86 core-minutes (78 user, 8 system), where four cores give 80 in
 cores busy for most of its run, so the parts cannot be packed tighter. On
 a clean clone of commit 360cbb9 with an empty `HOME` it passed in 2,176 s
 beside a whole sign-off on ten more cores (runs/22): the function part
-1,352 s, the flow through placement 1,966 s and the early check 208 s.
+1,352 s, the flow through placement 1,966 s and the early check 208 s. On a
+clean clone of commit b7a8844 with an empty `HOME` it passed in 1,572 s
+beside a whole ECO sign-off on 14 more cores (runs/23): the function part
+1,143 s, the flow through placement 1,403 s and the early check 167 s.
 
 ## Layout of the repository
 
