@@ -68,48 +68,64 @@ $(BUILD)/9_fix.odb: $(BUILD)/9_fix.hash
 	INPUT_DB=$(BUILD)/9_droute.odb SPEF=$(BUILD)/reports/9_droute.spef SDC=$(SDC) OUTPUT_DB=$@ REPORT_DIR=$(BUILD)/reports \
 	$(STAGE_TIME) $(OPENROAD) flow/vt_fix.tcl 2>&1 | tee $(BUILD)/logs/9_fix.log; test $${PIPESTATUS[0]} -eq 0
 
-# Sizing and buffering on the extracted route
-# The flavour swaps leave paths through weak drivers on long wires and
-# drivers over the slew limit that are SLVT already (runs/16). The repair
-# sizes and buffers them, and its nets are routed again with every other
-# wire held, in rounds as for the ECO revision (flow/eco_route_rounds.sh).
-# The finish takes the fixed database until that route converges (runs/19),
-# so these two stages are built only when named.
+# Repair on the extracted route
+# The flavour swaps leave paths through weak drivers on long wires, drivers
+# over the slew and capacitance limits that are SLVT already, and hold misses
+# on paths with no cell left to slow. The repair sizes cells for setup,
+# buffers for slew, capacitance and hold, and draws the macros' pin stubs
+# (flow/route_repair.tcl). Its nets are then routed again with every other
+# wire held, in rounds as for the ECO revision.
 repair: $(BUILD)/9_repair.odb
 reroute: $(BUILD)/9_reroute.odb
 
-$(BUILD)/9_repair.hash: $(BUILD)/9_fix.odb $(BUILD)/reports/9_droute.spef $(SDC) flow/route_repair.tcl flow/layer_adjust.tcl $(FLOW_COMMON) FORCE
-	$(call stamp,$(filter-out FORCE,$^))
+REPAIR_SETUP_MARGIN ?= 0
+REPAIR_TNS ?= 100
+REPAIR_SLEW_MARGIN ?= 5
+REPAIR_CAP_MARGIN ?= 5
+REPAIR_HOLD_MARGIN ?= 2
+
+$(BUILD)/9_sizing.hash: $(BUILD)/9_fix.odb $(BUILD)/reports/9_droute.spef $(SDC) flow/route_sizing.tcl flow/layer_adjust.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(REPAIR_SETUP_MARGIN) $(REPAIR_TNS))
+
+$(BUILD)/reports/9_repair.sizes.txt: $(BUILD)/9_sizing.hash
+	INPUT_DB=$(BUILD)/9_fix.odb SPEF=$(BUILD)/reports/9_droute.spef SDC=$(SDC) SIZES=$@ \
+	SETUP_MARGIN=$(REPAIR_SETUP_MARGIN) REPAIR_TNS=$(REPAIR_TNS) \
+	$(OPENROAD) flow/route_sizing.tcl 2>&1 | tee $(BUILD)/logs/9_sizing.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD)/9_repair.hash: $(BUILD)/9_fix.odb $(BUILD)/reports/9_droute.spef $(BUILD)/reports/9_repair.sizes.txt $(SDC) flow/route_repair.tcl flow/pin_stubs.tcl flow/layer_adjust.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(REPAIR_SLEW_MARGIN) $(REPAIR_CAP_MARGIN) $(REPAIR_HOLD_MARGIN))
 
 $(BUILD)/9_repair.odb: $(BUILD)/9_repair.hash
-	INPUT_DB=$(BUILD)/9_fix.odb SPEF=$(BUILD)/reports/9_droute.spef SDC=$(SDC) OUTPUT_DB=$@ REPORT_DIR=$(BUILD)/reports \
+	INPUT_DB=$(BUILD)/9_fix.odb SPEF=$(BUILD)/reports/9_droute.spef SDC=$(SDC) SIZES=$(BUILD)/reports/9_repair.sizes.txt \
+	SLEW_MARGIN=$(REPAIR_SLEW_MARGIN) CAP_MARGIN=$(REPAIR_CAP_MARGIN) HOLD_MARGIN=$(REPAIR_HOLD_MARGIN) \
+	OUTPUT_DB=$@ REPORT_DIR=$(BUILD)/reports \
 	$(STAGE_TIME) $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(BUILD)/logs/9_repair.log; test $${PIPESTATUS[0]} -eq 0
 
-# The first round routes every changed net and is bounded; each later round
-# starts from the last one's wiring and routes the nets near its markers.
-REROUTE_ROUNDS ?= 6
-REROUTE_MARGIN ?= 0.5
-REROUTE_FIRST_ITERATIONS ?= 8
+# The first round finds the blocked spots, and each later round starts again
+# from the repaired database with the nets of the last round's markers
+# released as well.
+REROUTE_ROUNDS ?= 4
+REROUTE_FIRST_ITERATIONS ?= 3
 REROUTE_ROUND_ITERATIONS ?= 8
 
-$(BUILD)/9_reroute.hash: $(BUILD)/9_repair.odb flow/eco_route.tcl flow/eco_route_rounds.sh flow/marker_nets.tcl flow/dump_guides.tcl $(FLOW_COMMON) FORCE
-	$(call stamp,$(filter-out FORCE,$^),$(DROUTE_END_ITERATION) $(REROUTE_ROUNDS) $(REROUTE_FIRST_ITERATIONS) $(REROUTE_ROUND_ITERATIONS) continue $(REROUTE_MARGIN))
+$(BUILD)/9_reroute.hash: $(BUILD)/9_repair.odb flow/eco_route.tcl flow/eco_route_rounds.sh $(FLOW_COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(DROUTE_END_ITERATION) $(REROUTE_ROUNDS) $(REROUTE_FIRST_ITERATIONS) $(REROUTE_ROUND_ITERATIONS))
 
 $(BUILD)/9_reroute.odb: $(BUILD)/9_reroute.hash
 	INPUT_DB=$(BUILD)/9_repair.odb OUTPUT_DB=$@ REPORT_DIR=$(BUILD)/reports LOG_DIR=$(BUILD)/logs \
 	OPENROAD="$(OPENROAD)" ROUNDS=$(REROUTE_ROUNDS) FIRST_ITERATIONS=$(REROUTE_FIRST_ITERATIONS) \
-	ROUND_ITERATIONS=$(REROUTE_ROUND_ITERATIONS) END_ITERATION=$(DROUTE_END_ITERATION) CONTINUE=1 CONTINUE_MARGIN=$(REROUTE_MARGIN) \
+	ROUND_ITERATIONS=$(REROUTE_ROUND_ITERATIONS) END_ITERATION=$(DROUTE_END_ITERATION) \
 	$(STAGE_TIME) bash flow/eco_route_rounds.sh 2>&1 | tee $(BUILD)/logs/9_reroute.log; test $${PIPESTATUS[0]} -eq 0
 
 # Fill, final database, DEF, netlist and SDC
 # The sign-off reads the database under its hand-off name, a hard link.
 finish: $(BUILD)/10_final.odb
 
-$(BUILD)/10_final.hash: $(BUILD)/9_fix.odb $(SDC) flow/finish.tcl flow/pin_stubs.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/10_final.hash: $(BUILD)/9_reroute.odb $(SDC) flow/finish.tcl flow/pin_stubs.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(BUILD)/10_final.odb: $(BUILD)/10_final.hash
-	INPUT_DB=$(BUILD)/9_fix.odb SDC=$(SDC) OUTPUT_DB=$@ FINAL_DIR=$(FINAL) \
+	INPUT_DB=$(BUILD)/9_reroute.odb SDC=$(SDC) OUTPUT_DB=$@ FINAL_DIR=$(FINAL) \
 	$(STAGE_TIME) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/10_final.log; test $${PIPESTATUS[0]} -eq 0
 	ln -f $@ $(FINAL)/kauri_sched.odb
 

@@ -40,8 +40,6 @@ proc pin_stubs::m4_shapes_in {block layer boxes} {
                 if {[$shape isVia]} {
                     # A via counts with its whole outline where M4 is one of
                     # its layers, which is at least as large as its M4 box.
-                    # A via counts with its whole outline where M4 is one of
-                    # its layers; the outline is its largest layer box.
                     set via [$shape getTechVia]
                     if {$via eq "NULL"} {
                         set via [$shape getVia]
@@ -71,7 +69,7 @@ proc pin_stubs::m4_shapes_in {block layer boxes} {
     return $found
 }
 
-proc pin_stubs::run {block} {
+proc pin_stubs::run {block {release 0}} {
     variable length_min
     variable spacing_min
     variable side_min
@@ -147,10 +145,12 @@ proc pin_stubs::run {block} {
         lappend windows [list [expr {$x1 - $space}] [expr {$y1 - $side}] [expr {$x2 + $space}] [expr {$y2 + $side}]]
     }
     set near [m4_shapes_in $block $layer $windows]
-    # A pin without that room keeps no stub: it is listed here, and its
-    # M4.W.5 marker stays for the sign-off to count.
+    # Without room, a pin keeps no stub and its M4.W.5 marker stays for the
+    # sign-off to count. With release set, the nets in the way lose their
+    # wires instead, so that a route after this one goes round the stubs.
     set kept {}
     set blocked 0
+    set released [dict create]
     foreach pin $pins window $windows {
         lassign $pin iterm net side_of stub
         lassign $window wx1 wy1 wx2 wy2
@@ -159,14 +159,25 @@ proc pin_stubs::run {block} {
             lassign $shape other x1 y1 x2 y2
             if {$x2 > $wx1 && $x1 < $wx2 && $y2 > $wy1 && $y1 < $wy2} {
                 puts "pin_stubs: no room for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]: $other at $x1 $y1 $x2 $y2"
+                dict set released $other 1
                 set free 0
             }
         }
-        if {$free} {
+        if {$free || $release} {
             lappend kept $pin
         } else {
             incr blocked
         }
+    }
+    if {$release} {
+        foreach name [dict keys $released] {
+            set wire [[$block findNet $name] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        puts "pin_stubs: [dict size $released] nets in the way lose their wires: [dict keys $released]"
+        set ::pin_stubs::released [dict keys $released]
     }
     puts "pin_stubs: $blocked pins without room keep no stub"
     set pins $kept

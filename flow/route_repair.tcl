@@ -1,4 +1,4 @@
-# Sizing and buffering repair of the routed kauri_sched, on its extracted wiring
+# Repair of the routed kauri_sched on its extracted wiring
 
 source [file join [file dirname [info script]] config.tcl]
 
@@ -12,35 +12,6 @@ source [file join [file dirname [info script]] layer_adjust.tcl]
 set block [ord::get_db_block]
 set report_dir $::env(REPORT_DIR)
 set stage [file rootname [file tail $::env(OUTPUT_DB)]]
-
-# Parasitics
-# Nets that repair changes are estimated from the incremental global route,
-# and every other net keeps the route's SPEF, read after the estimate so
-# that it wins.
-global_route -start_incremental
-estimate_parasitics -global_routing
-read_spef -corner SS $::env(SPEF)
-read_spef -corner FF $::env(SPEF)
-set ::clock_tree_built 1
-read_constraints $::env(SDC)
-set_propagated_clock [all_clocks]
-
-# Worst slack and failing endpoints from the path search, since OpenSTA's
-# worst-slack query reads wrong after edits through odb (runs/16).
-proc summary {label} {
-    set line "route_repair: $label"
-    foreach min_max {max min} name {setup hold} {
-        set worst 1e9
-        foreach path_end [find_timing_paths -path_delay $min_max -group_path_count 1] {
-            set worst [expr {min($worst, [sta::time_sta_ui [$path_end slack]])}]
-        }
-        set failing [llength [find_timing_paths -path_delay $min_max -slack_max 0 \
-                                  -group_path_count 100000 -endpoint_path_count 1]]
-        append line [format " %s %.1f ps on %d endpoints," $name $worst $failing]
-    }
-    puts [string trimright $line ,]
-}
-summary routed
 
 # Connectivity and places before repair
 proc pin_signature {net} {
@@ -77,26 +48,59 @@ foreach net [signal_nets] {
 }
 
 # Setup
-# The routed paths that fail run through weak drivers on long wires (an INVx1
-# at 16 fF and 186 ps of slew on the worst, runs/19), which the flavour swaps
-# of the fix stage cannot mend. The margin covers the difference between the
-# estimate on the repaired nets and their extraction after the new route.
-set setup_margin 10
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 4 \
-    -skip_gate_cloning -verbose
-summary "setup repaired"
+# The sizes come from flow/route_sizing.tcl. repair_timing takes the wire off
+# every net around a cell that it tries to resize, kept or undone, so the
+# sizes are chosen in a session of their own and set here by replace_cell,
+# which leaves the wires in place.
+set sizes [open $::env(SIZES)]
+foreach line [split [read $sizes] "\n"] {
+    if {[llength $line] == 2} {
+        lassign $line name master
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+    }
+}
+close $sizes
 
-# Slew
+# Parasitics
+# Nets that repair changes are estimated from the incremental global route,
+# and every other net keeps the route's SPEF, read after the estimate so
+# that it wins.
+global_route -start_incremental
+estimate_parasitics -global_routing
+read_spef -corner SS $::env(SPEF)
+read_spef -corner FF $::env(SPEF)
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# Worst slack and failing endpoints from the path search, since OpenSTA's
+# worst-slack query reads wrong after edits through odb (runs/16).
+proc summary {label} {
+    set line "route_repair: $label"
+    foreach min_max {max min} name {setup hold} {
+        set worst 1e9
+        foreach path_end [find_timing_paths -path_delay $min_max -group_path_count 1] {
+            set worst [expr {min($worst, [sta::time_sta_ui [$path_end slack]])}]
+        }
+        set failing [llength [find_timing_paths -path_delay $min_max -slack_max 0 \
+                                  -group_path_count 100000 -endpoint_path_count 1]]
+        append line [format " %s %.1f ps on %d endpoints," $name $worst $failing]
+    }
+    puts [string trimright $line ,]
+}
+summary sized
+
+# Slew and capacitance
 # Scan enable and test mode are freed as in flow/groute.tcl, so that their
 # nets are repaired too.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 15
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 summary "slew repaired"
 
 # Hold
 unset_dont_use [get_lib_cells HB*]
-repair_timing -hold -hold_margin 2 -max_buffer_percent 1 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 1 -verbose
 apply_dont_use
 summary "hold repaired"
 
@@ -127,6 +131,13 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# Stubs
+# The macros' unloaded pins get their stubs now, and the nets whose wires
+# leave no room for one are routed again round them (flow/pin_stubs.tcl).
+source [file join [file dirname [info script]] pin_stubs.tcl]
+set ::pin_stubs::released {}
+pin_stubs::run $block 1
 
 # Reroute
 # A net loses its wire when its pins changed (new or removed cells, swapped
@@ -168,7 +179,13 @@ foreach inst $changed {
         incr added
     }
 }
-puts "route_repair: $added cells added, [expr {[llength $changed] - $added}] resized, $moved moved, [dict size $nets] nets to route again ($unwired had wires)"
+set unrouted 0
+foreach net [signal_nets] {
+    if {[$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+        incr unrouted
+    }
+}
+puts "route_repair: $added cells added, [expr {[llength $changed] - $added}] resized, $moved moved, [dict size $nets] nets to route again ($unwired had wires), [llength $::pin_stubs::released] for stubs, $unrouted without a wire in all"
 global_route -end_incremental -congestion_report_file $report_dir/$stage.congestion.rpt
 if {[file exists $report_dir/$stage.congestion.rpt] && [file size $report_dir/$stage.congestion.rpt] > 0} {
     error "route_repair: global route left overflow, see $report_dir/$stage.congestion.rpt"
