@@ -44,6 +44,9 @@ parser.add_argument("--map-liberty", nargs="+", required=True, help="cell views 
 parser.add_argument("--dont-use", nargs="*", default=[])
 parser.add_argument("--period", type=int, default=1250, help="ps, for mapping the patch")
 parser.add_argument("--work", required=True, help="folder for the mapped patch")
+parser.add_argument("--fanout", type=int, default=4,
+                    help="most loads of the mapped patch on one base net, beyond which the patch reads it through a buffer")
+parser.add_argument("--buffer", default="BUFx2_ASAP7_75t_L", help="cell for that buffer")
 parser.add_argument("--tie-high", nargs=2, default=["TIEHIx1_ASAP7_75t_L", "H"])
 parser.add_argument("--tie-low", nargs=2, default=["TIELOx1_ASAP7_75t_L", "L"])
 parser.add_argument("--prove-reuses", action="store_true",
@@ -235,6 +238,18 @@ def register_name(instance):
     return re.sub(r"\$_\w+_$", "", instance)
 
 
+# A gate adds two levels for every halving of its inputs (AND2 two, OA22 four,
+# AND5 six), a buffer or inverter one.
+def level_weight(master):
+    if is_buffer(master) or master.startswith(("INV", "$_NOT_", "$_BUF_")):
+        return 1
+    return 2 * (len(library[master]["inputs"]) - 1).bit_length()
+
+
+# Free points by number, so that a cone's free points are one integer in both netlists
+point_numbers = {}
+
+
 # Verilog netlists
 # A flat module of cell instances, with escaped names, vectors, slices,
 # concatenations, constants and assigns as Yosys and OpenROAD write them.
@@ -397,6 +412,8 @@ class Design:
             self.loads[self.resolve(net)].append(("port", net))
         self.inputs = {self.resolve(port): port for port in netlist.inputs}
         self.order = self.topological_order()
+        self.depths = None
+        self.supports = {}
 
     def resolve(self, net):
         for _ in range(100):
@@ -461,6 +478,51 @@ class Design:
                         reached.add(output)
                         pending.append(output)
         return reached
+
+    def levels(self):
+        """Logic levels of every net above the free points."""
+        if self.depths is None:
+            self.depths = {}
+            for net in self.order:
+                instance, bit = self.driver[net]
+                master = self.netlist.instances[instance][0]
+                if (master, bit) in functions:
+                    self.depths[net] = level_weight(master) + max([self.depths.get(each, 0)
+                                                                   for each in self.fanin(net) if each], default=0)
+        return self.depths
+
+    def support(self, net):
+        """Free points that the net's cone reads, as bits of point_numbers."""
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.supports:
+                stack.pop()
+                continue
+            key = None
+            if current in ("1'b0", "1'b1") or current is None:
+                pass
+            elif current in self.inputs:
+                if self.inputs[current] not in arguments.hold:
+                    key = ("port", self.inputs[current])
+            elif current in self.driver:
+                instance, bit = self.driver[current]
+                if (self.netlist.instances[instance][0], bit) in functions:
+                    inputs = [each for each in self.fanin(current) if each]
+                    pending = [each for each in inputs if each not in self.supports]
+                    if pending:
+                        stack.extend(pending)
+                        continue
+                    bits = 0
+                    for each in inputs:
+                        bits |= self.supports[each]
+                    self.supports[current] = bits
+                    stack.pop()
+                    continue
+                key = free_key(self, instance, bit)
+            self.supports[current] = 1 << point_numbers.setdefault(key, len(point_numbers)) if key else 0
+            stack.pop()
+        return self.supports[net]
 
     def source(self, net):
         """The net behind any buffers."""
@@ -1103,17 +1165,32 @@ class Patch:
         self.signatures = [(value & 0xFFFFFFFFFFFFFFFF, value, nets) for value, nets in table.items()]
         return table
 
+    # A net of equal function can still read registers that the ECO logic
+    # does not (pick logic that reduces to an OR of flags), and then carries
+    # their late paths into the patch. A reused net must read only free points
+    # of the ECO net's own cone, and the shallowest is tried first. The
+    # inverter that a complement needs is mostly absorbed by the mapping, so
+    # the net ahead of a base inverter, which often drives a wide fanout, is
+    # taken in preference to the inverter's output.
+    def within(self, nets, support):
+        return [net for net in nets if not self.table_design.support(net) & ~support]
+
     def candidates(self, net, value, table, allowed):
         serial = self.table_design.serial
-        for inverted, key in ((False, value), (True, self.mask ^ value)):
-            for candidate in table.get(key, ())[:8]:
-                if allowed(candidate) and self.proofs.get((serial, net, candidate, inverted)) is not False \
-                        and self.proofs.get((base.serial, net, candidate, inverted)) is not False:
-                    yield candidate, inverted
+        depths = self.table_design.levels()
+        support = eco.support(net)
+        found = [(candidate, inverted) for inverted, key in ((False, value), (True, self.mask ^ value))
+                 for candidate in sorted(self.within(table.get(key, ()), support),
+                                         key=lambda each: depths.get(each, 0))[:8]]
+        found.sort(key=lambda each: (depths.get(each[0], 0), each[1]))
+        for candidate, inverted in found:
+            if allowed(candidate) and self.proofs.get((serial, net, candidate, inverted)) is not False \
+                    and self.proofs.get((base.serial, net, candidate, inverted)) is not False:
+                yield candidate, inverted
 
     def invert(self, driver, net):
         name = f"eco_net_{len(self.gates)}"
-        self.gates.append((f"eco_gate_{len(self.gates)}", "INVx1_ASAP7_75t_L", [("A", driver), ("Y", ("new", name))]))
+        self.gates.append((f"eco_gate_{len(self.gates)}", "$_NOT_", [("A", driver), ("Y", ("new", name))]))
         return ("new", name)
 
     def copy(self, net, table, allowed=lambda candidate: True):
@@ -1238,6 +1315,7 @@ class Patch:
         if not outside_bits:
             return None
         found = []
+        depths = self.table_design.levels()
         for low, value, nets in self.signatures:
             for polarity in (0, mask):
                 if (low ^ (polarity & 0xFFFFFFFFFFFFFFFF)) & outside_bits:
@@ -1253,7 +1331,11 @@ class Patch:
                     union |= values[index]
                 if union != candidate_value:
                     continue
-                chosen = next((each for each in nets if allowed(each)), None)
+                support = 0
+                for index in covered:
+                    support |= eco.support(leaves[index])
+                chosen = min((each for each in self.within(nets, support) if allowed(each)),
+                             key=lambda each: depths.get(each, 0), default=None)
                 if chosen is not None:
                     found.append((len(covered), chosen, polarity != flip, covered))
         found.sort(key=lambda item: -item[0])
@@ -1515,10 +1597,100 @@ if patch.left:
     sys.exit(f"eco_patch: {len(patch.left)} endpoints still differ, first {patch.left[:5]}")
 
 
+# Late inputs
+# ABC maps the patch as if every input arrived at once, so a late base net
+# (the pick's activate bank) can end up deep in the logic behind it. Where
+# one net carries the latest arrival into an output, the output becomes a
+# multiplexer on that net between the two cofactors of its cone. Arrival is
+# estimated by logic levels, from the base netlist for the patch inputs.
+def split_late(gates, outputs):
+    gates = list(gates)
+    mux_weight = level_weight("$_MUX_")
+    for number, output in enumerate(outputs):
+        driver = {}
+        for index, (name, master, connections) in enumerate(gates):
+            for pin, target in connections:
+                if pin in library[master]["outputs"]:
+                    driver[target] = index
+
+        def arrival(target, held, times):
+            if target not in times:
+                if target == held or target[0] == "const":
+                    times[target] = 0
+                elif target in driver:
+                    name, master, connections = gates[driver[target]]
+                    times[target] = level_weight(master) + max(arrival(each, held, times) for pin, each in connections
+                                                               if pin in library[master]["inputs"])
+                else:
+                    times[target] = base.levels().get(target[1], 0) if target[0] == "base" else 0
+            return times[target]
+
+        times = {}
+        latest = arrival(output, None, times)
+        path = []
+        net = output
+        while net in driver:
+            name, master, connections = gates[driver[net]]
+            net = max((each for pin, each in connections if pin in library[master]["inputs"]),
+                      key=lambda each: times[each])
+            path.append(net)
+        best = None
+        for late in path:
+            if late[0] == "const":
+                continue
+            split = max(times[late] + mux_weight, arrival(output, late, {}))
+            if best is None or split < best[0]:
+                best = (split, late)
+        if best is None or best[0] + 4 > latest:
+            continue
+        late = best[1]
+
+        # Gates between the late net and the output, once for each value of the late net
+        between = set()
+        pending = [output]
+        depends = {}
+
+        def reaches(target):
+            if target not in depends:
+                depends[target] = target == late or (target in driver and any(
+                    reaches(each) for pin, each in gates[driver[target]][2]
+                    if pin in library[gates[driver[target]][1]]["inputs"]))
+            return depends[target]
+
+        while pending:
+            net = pending.pop()
+            if net == late or net not in driver or driver[net] in between or not reaches(net):
+                continue
+            between.add(driver[net])
+            pending += [each for pin, each in gates[driver[net]][2] if pin in library[gates[driver[net]][1]]["inputs"]]
+        renamed = ("new", f"{output[1]}_whole")
+        gates = [(name, master, [(pin, renamed if target == output else target) for pin, target in connections])
+                 for name, master, connections in gates]
+        cofactors = []
+        for value in (0, 1):
+            copies = {}
+            for index in sorted(between):
+                name, master, connections = gates[index]
+                for pin, target in connections:
+                    if pin in library[master]["outputs"]:
+                        copies[target] = ("new", f"{target[1]}_split{number}_{value}")
+            for index in sorted(between):
+                name, master, connections = gates[index]
+                gates.append((f"{name}_split{number}_{value}", master,
+                              [(pin, ("const", value) if target == late else copies.get(target, target))
+                               for pin, target in connections]))
+            cofactors.append(copies[renamed])
+        gates.append((f"{output[1]}_split", "$_MUX_", [("A", cofactors[0]), ("B", cofactors[1]), ("S", late),
+                                                        ("Y", output)]))
+        log(f"{output[1]} split on {late[1]}: {latest} to {best[0]} levels, {len(between)} gates copied")
+    return gates
+
+
 # Mapping
 # The copied gates are generic, so the patch is mapped to the kit's cells by
 # ABC as a module of its own, between the base nets it reads and the nets it
-# drives.
+# drives. The split module is mapped, and the mapping is proved against the
+# plain one.
 def map_patch(gates, registers, rewired):
     inputs = {}
     outputs = {}
@@ -1537,36 +1709,41 @@ def map_patch(gates, registers, rewired):
     for target in used:
         if target[0] == "new" and target[1] in driven:
             port(target, outputs, "o")
-    internal = {}
-    lines = ["module eco_patch(" + ", ".join(list(inputs.values()) + list(outputs.values())) + ");"]
-    lines += [f"  input {name};" for name in inputs.values()]
-    lines += [f"  output {name};" for name in outputs.values()]
 
-    def wire(target):
-        if target[0] == "const":
-            return f"1'b{target[1]}"
-        if target in outputs:
-            return outputs[target]
-        if target in inputs:
-            return inputs[target]
-        if target not in internal:
-            internal[target] = f"w{len(internal)}"
-            lines.append(f"  wire {internal[target]};")
-        return internal[target]
+    def write_module(path, module_gates):
+        internal = {}
+        lines = ["module eco_patch(" + ", ".join(list(inputs.values()) + list(outputs.values())) + ");"]
+        lines += [f"  input {name};" for name in inputs.values()]
+        lines += [f"  output {name};" for name in outputs.values()]
 
-    body = []
-    for name, master, connections in gates:
-        pins = ", ".join(f".{pin}({wire(target)})" for pin, target in connections)
-        body.append(f"  \\{master} {name} ({pins});")
-    lines += body + ["endmodule"]
-    with open(f"{arguments.work}/patch_generic.v", "w") as text:
-        text.write("\n".join(lines) + "\n")
+        def wire(target):
+            if target[0] == "const":
+                return f"1'b{target[1]}"
+            if target in outputs:
+                return outputs[target]
+            if target in inputs:
+                return inputs[target]
+            if target not in internal:
+                internal[target] = f"w{len(internal)}"
+                lines.append(f"  wire {internal[target]};")
+            return internal[target]
+
+        body = []
+        for name, master, connections in module_gates:
+            pins = ", ".join(f".{pin}({wire(target)})" for pin, target in connections)
+            body.append(f"  \\{master} {name} ({pins});")
+        lines += body + ["endmodule"]
+        with open(path, "w") as text:
+            text.write("\n".join(lines) + "\n")
+
+    write_module(f"{arguments.work}/patch_generic.v", gates)
+    write_module(f"{arguments.work}/patch_split.v", split_late(gates, outputs))
 
     dont_use = " ".join(f"-dont_use {pattern}" for pattern in arguments.dont_use)
     liberty = " ".join(f"-liberty {path}" for path in arguments.map_liberty)
     script = "; ".join([
         *(f"read_liberty -lib {path}" for path in arguments.map_liberty),
-        f"read_verilog -icells {arguments.work}/patch_generic.v",
+        f"read_verilog -icells {arguments.work}/patch_split.v",
         "hierarchy -top eco_patch", "opt -purge",
         f"abc -D {arguments.period} {liberty} {dont_use}",
         "opt_clean -purge",
@@ -1575,6 +1752,24 @@ def map_patch(gates, registers, rewired):
     result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
     if result.returncode != 0:
         sys.exit(f"eco_patch: mapping the patch failed\n{result.stdout}\n{result.stderr}")
+
+    # Fanout
+    # A base net with many patch loads is read through one buffer of the
+    # patch, since the ECO repair would otherwise upsize its base driver,
+    # which can lie outside the placement region (the mode bit's inverter).
+    with open(f"{arguments.work}/patch_mapped.v") as text:
+        content = text.read()
+    uses = collections.Counter(re.findall(r"\.\w+\((i\d+)\)", content))
+    crowded = sorted((port for port, count in uses.items() if count > arguments.fanout), key=lambda port: int(port[1:]))
+    for port in crowded:
+        content = re.sub(r"(\.\w+)\(" + port + r"\)", r"\1(" + port + "_buffered)", content)
+        content = content.replace("endmodule", f"  wire {port}_buffered;\n"
+                                  f"  {arguments.buffer} {port}_buffer (.A({port}), .Y({port}_buffered));\nendmodule")
+    with open(f"{arguments.work}/patch_mapped.v", "w") as text:
+        text.write(content)
+    if crowded:
+        names = {name: target[1] for target, name in inputs.items()}
+        log(f"{len(crowded)} patch inputs read through a buffer: {' '.join(names[port] for port in crowded)}")
     mapped = Netlist(f"{arguments.work}/patch_mapped.v", "eco_patch", library)
 
     by_port = {name: target for target, name in list(inputs.items()) + list(outputs.items())}
