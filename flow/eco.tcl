@@ -683,10 +683,9 @@ step_done "incremental global route"
 # Only the patch is repaired, on the parasitics of its global route. Every
 # net that the patch leaves alone is held with dont_touch, so repair can size
 # the new cells, buffer the nets that the patch drives or reads, and put hold
-# buffers on them, but cannot rebuffer the rest of the layout. The base cells
-# are held too. A base driver that slew repair sized up outside the
-# placement region overlapped the fill there, and the loop's paths run
-# through hundreds of base cells that setup repair would otherwise resize.
+# buffers on them, but cannot rebuffer the rest of the layout. Setup repair
+# only sizes the new cells, with the base cells held too, because the loop's
+# paths run through hundreds of base cells that it would otherwise resize.
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -708,10 +707,10 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
+repair_design
 foreach inst $base_cells {
     $inst setDoNotTouch 1
 }
-repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 2 -skip_last_gasp \
     -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -verbose
 unset_dont_use [get_lib_cells HB*]
