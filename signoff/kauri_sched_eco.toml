@@ -32,9 +32,9 @@ sdc = ["constraints/kauri_sched_shift.sdc"]
 [frozen]
 start = "build/flow/final/kauri_sched.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-# From build/eco/flow/patch/patch.txt of runs/23, the patch on the base
-# final database of the RTL of 21b2f90: the register line and the "removed"
-# lines. The patch search depends on the netlists, its options and the tools'
+# From build/eco/flow/patch/patch.txt of runs/24, the patch on the repaired
+# base final database of the RTL of 21b2f90: the register line and the
+# "removed" lines. The patch search depends on the netlists, its options and the tools'
 # versions, not on the machine's speed or load, so the same tools give this
 # list from that database anywhere. The sign-off fails a name here that
 # matches no change, so the list follows the patch.
@@ -46,6 +46,7 @@ except = [
     "_59835_",
     "_59836_",
     "_59837_",
+    "_59838_",
     "_59839_",
     "_59840_",
     "_59881_",
