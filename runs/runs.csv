@@ -85,3 +85,6 @@ fix_23,23_patch_search_repeats.rst,c6ce43f,24,post-route fixes by threshold-volt
 signoff_23,23_patch_search_repeats.rst,c6ce43f (RTL of 21b2f90),24,whole sign-off run of the base (SIGNOFF OPEN: drc; slack; electrical; 25 passed),72048,,-0.0822,-8.188,-0.0822,-0.00114,0,4 M4.W.5 and 14 M4.S.2 markers; routing and LVS clean,37899,,
 eco_23,23_patch_search_repeats.rst,c6ce43f (on the base of runs/23),24,ECO stage (repeatable patch 202 cells with one register; 22 removed; 2 repair buffers; 813 s) and ECO route in 4 rounds (4147 s and 20.2 GB),,,,,,,,313 / 13 / 49 / 0 router violations at the ends of rounds 1 to 4,,,
 signoff_eco_23,23_patch_search_repeats.rst,b7a8844 (ECO layout of the repeatable patch on the base of runs/23),24,whole sign-off run of the ECO revision (SIGNOFF OPEN: drc; slack; electrical; 26 passed; at ed24d0b SIGNOFF FAIL on output_setup/func/SS -3.1 ps without its row),71602,,-0.4566,-52.49,-0.4566,-0.00114,0,the base's 18 DRC markers; routing and LVS clean,37899,,
+repair_24,24_route_repair_timed_patch.rst,1354eae (on the fixed database of the build of c6ce43f),24,repair on the extracted route (214 cells sized for setup; 64 slew and 23 hold buffers; 194 pin stubs; figures at its own estimate; 252 s and 4.6 GB on 8 threads),72069,,-0.0425,,,+0.0021,0,not routed,,,
+reroute_24,24_route_repair_timed_patch.rst,1354eae,24,route of the repaired nets in rounds with every other wire held (659 nets; 46 / 0 router violations at the ends of rounds 1 and 2; 1716 s and 26.9 GB on 11 threads),72069,,,,,,,0 router violations,,,
+signoff_24,24_route_repair_timed_patch.rst,aa41d58 (layout of the stages of 1354eae on the build of c6ce43f),24,whole sign-off run of the base (SIGNOFF OPEN: drc on the kit's M4.S.2; slack on func setup; 26 passed),72048,,-0.0492,-2.757,,+0.00203,0,14 M4.S.2 markers; routing and LVS clean,37899,,0.198
