@@ -778,4 +778,36 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Guides
+# The repaired base keeps no guides, since its reroute clears them on every
+# net it holds, and the ECO route needs them on each base net that it
+# releases near its markers. The global router passes over a net that has a
+# wire, so the wires are detached for one global route of the whole block.
+set detached {}
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        $wire detach
+        lappend detached $net $wire
+    }
+}
+global_route -congestion_report_file $report_dir/eco_guides.congestion.rpt
+foreach {net wire} $detached {
+    $wire attach $net
+}
+if {[file exists $report_dir/eco_guides.congestion.rpt] && [file size $report_dir/eco_guides.congestion.rpt] > 0} {
+    error "eco: global route left overflow, see $report_dir/eco_guides.congestion.rpt"
+}
+set guideless 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} &&
+            [$net getITermCount] + [$net getBTermCount] > 1 && [llength [$net getGuides]] == 0} {
+        incr guideless
+    }
+}
+puts "eco: [expr {[llength $detached] / 2}] wires detached for the global route, $guideless signal nets left without guides"
+if {$guideless} {
+    error "eco: $guideless signal nets have no guides"
+}
+
 write_db $::env(OUTPUT_DB)
