@@ -234,7 +234,10 @@ gave the same ``patch.tcl`` as the scratch runs. The route's rounds:
      - 133
 
 Most markers of the second round lay within 10 um of (45, 25) um, where
-the patch's cells sit close together. The fourth round runs to the end.
+the patch's cells sit close together. The fourth round, unbounded, fell
+from 5,039 violations to 47 in 16 iterations, the last three at 47, and
+was stopped there, so the ECO revision has no final database from this
+run.
 
 Continuous integration
 ----------------------
@@ -242,7 +245,8 @@ Continuous integration
 ``.ci/run`` on a clean clone of ba49b17 with an empty ``HOME`` passed in
 1,248 s beside the whole base sign-off and the ECO layout stage: the
 function part 1,018 s, the flow through placement 1,120 s and the early
-check 126 s.
+check 126 s. On a clean clone of b0da60c, beside the ECO route on ten
+cores, it passed in 1,327 s (1,057 s, 1,185 s and 140 s).
 
 Not run
 -------

@@ -36,8 +36,9 @@ and the own checks ran on the same database.
 The ECO revision of this commit, made with the patch search of bf85f12 on
 the repaired base, is not yet laid out to the end: `make eco-layout` at
 af434d0 placed its patch (207 cells and one register, 23 base gates
-removed, 212 of the 400 cells in all), and its detailed route was still in
-its last, unbounded round. The ECO figures below are therefore those of
+removed, 212 of the 400 cells in all), and its detailed route stood at 47
+violations after 16 iterations of its last, unbounded round, the last three
+without change, when it was stopped. The ECO figures below are therefore those of
 runs/23, the former patch search on the base before the repair, and the
 frozen exceptions in `signoff/kauri_sched_eco.toml` already name the new
 patch's removed gates, which that layout does not match in `_59838_`.
@@ -336,7 +337,9 @@ beside a whole ECO sign-off on 14 more cores (runs/23): the function part
 1,143 s, the flow through placement 1,403 s and the early check 167 s. On a
 clean clone of commit ba49b17 with an empty `HOME` it passed in 1,248 s
 beside a whole base sign-off and the ECO layout stage (runs/24): the function part
-1,018 s, the flow through placement 1,120 s and the early check 126 s.
+1,018 s, the flow through placement 1,120 s and the early check 126 s; on
+one of commit b0da60c, beside the ECO route on ten cores, in 1,327 s
+(1,057 s, 1,185 s and 140 s).
 
 ## Layout of the repository
 
